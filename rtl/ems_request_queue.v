@@ -2,8 +2,9 @@
 // Each cycle the port nominates one eligible entry to that entry's bank, the
 // oldest as a rule, while it holds return credit, and it tells the banks how
 // short of words its return channel is so that they can rank the nominees. The
-// blocked and busy bits are computed a cycle ahead from the write pipeline, so
-// the allocation cycle itself carries no handle compare.
+// nomination is worked out one cycle ahead, for both outcomes of the current
+// grant, and registered, so the allocation cycle starts from registers. The
+// blocked and busy bits come from the write pipeline a cycle ahead as well.
 module ems_request_queue (
     input  wire         clk,
     input  wire         rst_n,
@@ -23,9 +24,9 @@ module ems_request_queue (
     output wire         urgent,
     output wire         critical,
 
-    output wire [15:0]  bank_request,
-    output wire [7:0]   nominee_address,
-    output wire [3:0]   nominee_tag
+    output reg  [15:0]  bank_request,
+    output reg  [7:0]   nominee_address,
+    output reg  [3:0]   nominee_tag
 );
 
     reg  [3:0]  entry_valid;
@@ -33,6 +34,7 @@ module ems_request_queue (
     reg  [3:0]  entry_busy_next;
     reg  [3:0]  entry_passed;
     reg  [3:0]  entry_sat_out;
+    reg  [3:0]  nominee;
     reg  [1:0]  overtaken;
 
     // Credits as a thermometer, not yet charged for the grant of the last cycle
@@ -40,26 +42,35 @@ module ems_request_queue (
     reg         granted_last;
 
     wire        push;
-    wire        has_credit;
-    wire        hold_oldest;
     wire [3:0]  push_slot;
-    wire [3:0]  eligible;
     wire [3:0]  oldest;
-    wire [3:0]  nominee;
     wire [3:0]  sit_out;
-    wire [3:0]  valid_next;
+    wire [3:0]  blocked_next;
+    wire [3:0]  busy_next;
+    wire [4:0]  credit_next;
     wire [4:0]  hazard;
     wire [4:0]  busy_soon;
     wire [11:0] compare_handle [0:4];
-    wire [15:0] slot_request [0:3];
-    wire [7:0]  slot_address [0:3];
-    wire [3:0]  slot_tag [0:3];
+    wire [11:0] handle_next [0:3];
+    wire [3:0]  tag_next [0:3];
 
-    // Bit 4j + i is set when entry j was queued before entry i
+    // Bit 4j + i is set when entry j was queued before entry i, now and in the next cycle
     wire [15:0] older;
+    wire [15:0] older_next;
+
+    // Next state for a cycle without a grant (index 0) and with one (index 1)
+    wire [3:0]  valid_next [0:1];
+    wire [3:0]  passed_next [0:1];
+    wire [3:0]  sat_out_next [0:1];
+    wire [1:0]  overtaken_next [0:1];
+    wire [3:0]  nominee_next [0:1];
+    wire [15:0] request_next [0:1];
+    wire [7:0]  address_next [0:1];
+    wire [3:0]  tag_choice [0:1];
 
     genvar slot;
     genvar peer;
+    genvar outcome;
 
     // Push into the lowest free entry
     assign push = req_valid & req_ready;
@@ -82,9 +93,8 @@ module ems_request_queue (
             end
 
             assign compare_handle[slot] = handle;
-            assign slot_request[slot] = nominee[slot] ? (16'd1 << {handle[11:10], handle[1:0]}) : 16'd0;
-            assign slot_address[slot] = nominee[slot] ? handle[9:2] : 8'd0;
-            assign slot_tag[slot] = nominee[slot] ? tag : 4'd0;
+            assign handle_next[slot] = push_slot[slot] ? req_handle : handle;
+            assign tag_next[slot] = push_slot[slot] ? req_tag : tag;
         end
     endgenerate
 
@@ -93,20 +103,22 @@ module ems_request_queue (
         for (slot = 0; slot < 4; slot = slot + 1) begin : age
             for (peer = 0; peer < 4; peer = peer + 1) begin : pair
                 if (peer < slot) begin : first
-                    reg peer_first;
+                    reg  peer_first;
+                    wire peer_first_next;
+
+                    assign peer_first_next = push_slot[slot] | (~push_slot[peer] & peer_first);
 
                     always @(posedge clk) begin
-                        if (push_slot[slot]) begin
-                            peer_first <= 1'b1;
-                        end else if (push_slot[peer]) begin
-                            peer_first <= 1'b0;
-                        end
+                        peer_first <= peer_first_next;
                     end
 
                     assign older[4 * peer + slot] = peer_first;
                     assign older[4 * slot + peer] = ~peer_first;
+                    assign older_next[4 * peer + slot] = peer_first_next;
+                    assign older_next[4 * slot + peer] = ~peer_first_next;
                 end else if (peer == slot) begin : self
                     assign older[4 * slot + slot] = 1'b0;
+                    assign older_next[4 * slot + slot] = 1'b0;
                 end
             end
         end
@@ -134,6 +146,9 @@ module ems_request_queue (
         end
     endgenerate
 
+    assign blocked_next = (push_slot & {4{hazard[4]}}) | (~push_slot & hazard[3:0]);
+    assign busy_next = (push_slot & {4{busy_soon[4]}}) | (~push_slot & busy_soon[3:0]);
+
     // Oldest entry
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : head
@@ -147,39 +162,6 @@ module ems_request_queue (
         end
     endgenerate
 
-    // Hold for the oldest entry
-    // Words granted ahead of the oldest entry keep context buffer entries in
-    // the partition until it returns, so after two of them a port that is not
-    // critical spends no credit while the oldest entry waits for a bank that is
-    // free in the next cycle. Holding earlier or always makes the held ports
-    // meet at that bank and lose more slots than it saves.
-    assign hold_oldest = ~critical & overtaken[1] & |(oldest & entry_blocked & ~entry_busy_next);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            overtaken <= 2'd0;
-        end else if (granted & |(nominee & oldest)) begin
-            overtaken <= 2'd0;
-        end else if (granted & ~&overtaken) begin
-            overtaken <= overtaken + 2'd1;
-        end
-    end
-
-    // Nomination, oldest eligible entry
-    assign eligible = entry_valid & ~entry_blocked & ~entry_passed;
-
-    generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : nominate
-            wire [3:0] ahead;
-
-            for (peer = 0; peer < 4; peer = peer + 1) begin : pair
-                assign ahead[peer] = eligible[peer] & older[4 * peer + slot];
-            end
-
-            assign nominee[slot] = has_credit & ~hold_oldest & eligible[slot] & ~|ahead;
-        end
-    endgenerate
-
     // Sitting out after a lost grant
     // A nominee that lost its bank in a critical port sits out the next cycle,
     // so that the port offers another bank instead of waiting in line. It does
@@ -189,39 +171,12 @@ module ems_request_queue (
     // pointer favours the other port.
     assign sit_out = nominee & ~entry_sat_out & {4{critical & |(entry_valid & ~entry_blocked & ~nominee)}};
 
-    assign bank_request = slot_request[0] | slot_request[1] | slot_request[2] | slot_request[3];
-    assign nominee_address = slot_address[0] | slot_address[1] | slot_address[2] | slot_address[3];
-    assign nominee_tag = slot_tag[0] | slot_tag[1] | slot_tag[2] | slot_tag[3];
-
-    // Entry state
-    // The grant arrives late in the cycle, so it only selects between two
-    // precomputed next states. A grant always frees an entry, so req_ready
-    // stays set after it.
-    assign valid_next = granted ? ((entry_valid & ~nominee) | push_slot) : (entry_valid | push_slot);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            entry_valid <= 4'd0;
-            entry_blocked <= 4'd0;
-            entry_busy_next <= 4'd0;
-            entry_passed <= 4'd0;
-            entry_sat_out <= 4'd0;
-            req_ready <= 1'b0;
-        end else begin
-            entry_valid <= valid_next;
-            entry_blocked <= (push_slot & {4{hazard[4]}}) | (~push_slot & hazard[3:0]);
-            entry_busy_next <= (push_slot & {4{busy_soon[4]}}) | (~push_slot & busy_soon[3:0]);
-            entry_passed <= granted ? 4'd0 : sit_out;
-            entry_sat_out <= granted ? (entry_sat_out & ~nominee & ~push_slot) : ((entry_sat_out & ~push_slot) | sit_out);
-            req_ready <= granted | ~&(entry_valid | push_slot);
-        end
-    end
-
     // Return credit
     // A credit is taken at the grant and given back when the word enters the
     // return register. The grant is charged one cycle late to keep it off the
-    // allocation path, and has_credit allows for it.
-    assign has_credit = credit[1] | (credit[0] & ~granted_last);
+    // allocation path.
+    assign credit_next = (granted_last & ~credit_return) ? {1'b0, credit[4:1]} :
+                         ((credit_return & ~granted_last) ? {credit[3:0], 1'b1} : credit);
 
     // Need for words
     // Five credits cover the two words that are always on their way at full
@@ -231,17 +186,113 @@ module ems_request_queue (
     assign urgent = credit[1] & ~granted_last;
     assign critical = credit[2];
 
+    // Next nomination, once for each outcome of the grant
+    generate
+        for (outcome = 0; outcome < 2; outcome = outcome + 1) begin : next
+            wire [3:0]  kept;
+            wire [3:0]  eligible;
+            wire [3:0]  first;
+            wire [3:0]  head_next;
+            wire        has_credit;
+            wire        hold_oldest;
+            wire [15:0] slot_request [0:3];
+            wire [7:0]  slot_address [0:3];
+            wire [3:0]  slot_tag [0:3];
+
+            // Entry state. A grant always frees the nominee's entry.
+            if (outcome == 1) begin : free
+                assign kept = entry_valid & ~nominee;
+                assign passed_next[outcome] = 4'd0;
+                assign sat_out_next[outcome] = entry_sat_out & ~nominee & ~push_slot;
+                assign overtaken_next[outcome] = |(nominee & oldest) ? 2'd0 : (overtaken + {1'b0, ~&overtaken});
+            end else begin : wait_grant
+                assign kept = entry_valid;
+                assign passed_next[outcome] = sit_out;
+                assign sat_out_next[outcome] = (entry_sat_out & ~push_slot) | sit_out;
+                assign overtaken_next[outcome] = overtaken;
+            end
+
+            assign valid_next[outcome] = kept | push_slot;
+            assign eligible = valid_next[outcome] & ~blocked_next & ~passed_next[outcome];
+
+            // Oldest entry and oldest eligible entry
+            for (slot = 0; slot < 4; slot = slot + 1) begin : order
+                wire [3:0] ahead;
+                wire [3:0] ahead_eligible;
+
+                for (peer = 0; peer < 4; peer = peer + 1) begin : pair
+                    assign ahead[peer] = valid_next[outcome][peer] & older_next[4 * peer + slot];
+                    assign ahead_eligible[peer] = eligible[peer] & older_next[4 * peer + slot];
+                end
+
+                assign head_next[slot] = valid_next[outcome][slot] & ~|ahead;
+                assign first[slot] = eligible[slot] & ~|ahead_eligible;
+            end
+
+            // Hold for the oldest entry
+            // Words granted ahead of the oldest entry keep context buffer
+            // entries in the partition until it returns, so after two of them a
+            // port that is not critical spends no credit while the oldest entry
+            // waits for a bank that is free in the next cycle. Holding earlier
+            // or always makes the held ports meet at that bank and lose more
+            // slots than it saves.
+            assign hold_oldest = ~credit_next[2] & overtaken_next[outcome][1] & |(head_next & blocked_next & ~busy_next);
+            assign has_credit = credit_next[1] | (credit_next[0] & (outcome == 0));
+            assign nominee_next[outcome] = first & {4{has_credit & ~hold_oldest}};
+
+            // Bank, address and tag of the nominee
+            for (slot = 0; slot < 4; slot = slot + 1) begin : select
+                assign slot_request[slot] = nominee_next[outcome][slot] ? (16'd1 << {handle_next[slot][11:10], handle_next[slot][1:0]}) : 16'd0;
+                assign slot_address[slot] = nominee_next[outcome][slot] ? handle_next[slot][9:2] : 8'd0;
+                assign slot_tag[slot] = nominee_next[outcome][slot] ? tag_next[slot] : 4'd0;
+            end
+
+            assign request_next[outcome] = slot_request[0] | slot_request[1] | slot_request[2] | slot_request[3];
+            assign address_next[outcome] = slot_address[0] | slot_address[1] | slot_address[2] | slot_address[3];
+            assign tag_choice[outcome] = slot_tag[0] | slot_tag[1] | slot_tag[2] | slot_tag[3];
+        end
+    endgenerate
+
+    // State registers
+    // The grant arrives late in the cycle, so it only selects between the two
+    // precomputed next states. A grant always frees an entry, so req_ready
+    // stays set after it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entry_valid <= 4'd0;
+            entry_blocked <= 4'd0;
+            entry_busy_next <= 4'd0;
+            entry_passed <= 4'd0;
+            entry_sat_out <= 4'd0;
+            nominee <= 4'd0;
+            overtaken <= 2'd0;
+            bank_request <= 16'd0;
+            req_ready <= 1'b0;
+        end else begin
+            entry_valid <= valid_next[granted];
+            entry_blocked <= blocked_next;
+            entry_busy_next <= busy_next;
+            entry_passed <= passed_next[granted];
+            entry_sat_out <= sat_out_next[granted];
+            nominee <= nominee_next[granted];
+            overtaken <= overtaken_next[granted];
+            bank_request <= request_next[granted];
+            req_ready <= granted | ~&(entry_valid | push_slot);
+        end
+    end
+
+    always @(posedge clk) begin
+        nominee_address <= address_next[granted];
+        nominee_tag <= tag_choice[granted];
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             granted_last <= 1'b0;
             credit <= 5'b11111;
         end else begin
             granted_last <= granted;
-            if (granted_last & ~credit_return) begin
-                credit <= {1'b0, credit[4:1]};
-            end else if (credit_return & ~granted_last) begin
-                credit <= {credit[3:0], 1'b1};
-            end
+            credit <= credit_next;
         end
     end
 

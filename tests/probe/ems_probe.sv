@@ -179,8 +179,10 @@ module ems_probe;
   assign tap_queue_tag[K][1] = dut.queue[K].u_queue.entry[1].tag; \
   assign tap_queue_tag[K][2] = dut.queue[K].u_queue.entry[2].tag; \
   assign tap_queue_tag[K][3] = dut.queue[K].u_queue.entry[3].tag; \
-  assign tap_hold[K] = dut.queue[K].u_queue.hold_oldest; \
-  assign tap_has_credit[K] = dut.queue[K].u_queue.has_credit; \
+  assign tap_hold[K] = ~dut.queue[K].u_queue.critical & dut.queue[K].u_queue.overtaken[1] \
+      & |(dut.queue[K].u_queue.oldest & dut.queue[K].u_queue.entry_blocked & ~dut.queue[K].u_queue.entry_busy_next); \
+  assign tap_has_credit[K] = dut.queue[K].u_queue.credit[1] \
+      | (dut.queue[K].u_queue.credit[0] & ~dut.queue[K].u_queue.granted_last); \
   assign tap_credit[K] = dut.queue[K].u_queue.credit; \
   assign tap_granted[K] = dut.port_granted[K]; \
   assign tap_nominee_tag[K] = dut.nominee_tag[4 * K +: 4]; \
