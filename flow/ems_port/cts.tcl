@@ -42,10 +42,9 @@ $test_input disconnect
 # two-level tree below it. The gate then sits two levels above the mean arrival, and its enable
 # loses those levels (about 140 ps at SS) from the cycle. Each gate is cloned instead, one copy for
 # each cluster of at most gate_cluster registers, and each copy drives its cluster directly.
-proc split_sinks {sinks parts} {
-    if {$parts <= 1} {
-        return [list $sinks]
-    }
+# A cluster wider than extent (half perimeter, um) is halved again, since a few registers of one
+# gate can lie far from the rest.
+proc split_sinks {sinks parts {extent 0}} {
     set xs {}
     set ys {}
     set keyed {}
@@ -55,15 +54,24 @@ proc split_sinks {sinks parts} {
         lappend ys $y
         lappend keyed [list $x $y $sink]
     }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$parts <= 1} {
+        if {$extent == 0 || [llength $sinks] == 1 || [ord::dbu_to_microns [expr {$width + $height}]] <= $extent} {
+            return [list $sinks]
+        }
+        set parts 2
+    }
+    set axis [expr {$width > $height ? 0 : 1}]
     set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
     set low [expr {$parts / 2}]
     set cut [expr {int(round(double([llength $sinks]) * $low / $parts))}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low] \
-        [split_sinks [lrange $sorted $cut end] [expr {$parts - $low}]]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low $extent] \
+        [split_sinks [lrange $sorted $cut end] [expr {$parts - $low}] $extent]]
 }
 
 set gate_cluster 20
+set gate_extent 25.0
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set gates {}
 foreach inst [$block getInsts] {
@@ -83,7 +91,7 @@ foreach gate $gates {
     $gate swapMaster $gate_master
     set parts [expr {int(ceil(double([llength $sinks]) / $gate_cluster))}]
     set index 0
-    foreach cluster [split_sinks $sinks $parts] {
+    foreach cluster [split_sinks $sinks $parts $gate_extent] {
         if {$index == 0} {
             set copy $gate
             set net $gated_net
@@ -91,7 +99,7 @@ foreach gate $gates {
             set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
             set net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
             $net setSigType CLOCK
-            foreach pin {CLK ENA SE} {
+            foreach pin {CLK ENA} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
             [$copy findITerm GCLK] connect $net
@@ -101,6 +109,11 @@ foreach gate $gates {
             }
             incr clones
         }
+        # Each copy takes its test enable from the scan enable net of its own registers, which the
+        # scan enable's tree already brings to the cluster.
+        set test_enable [$copy findITerm SE]
+        $test_enable disconnect
+        $test_enable connect [[[[lindex $cluster 0] getInst] findITerm SE] getNet]
         set x 0
         set y 0
         foreach sink $cluster {
@@ -203,7 +216,7 @@ foreach iterm [$lane_root getITerms] {
         lappend other_pins $iterm
     }
 }
-set leaf_inputs [list [[clock_buffer lane_capture_leaf BUFx12f_ASAP7_75t_L $capture_pins] findITerm A]]
+set leaf_inputs [list [[clock_buffer lane_capture_leaf BUFx24_ASAP7_75t_L $capture_pins] findITerm A]]
 set index 0
 foreach cluster [split_sinks $other_pins [expr {int(ceil(double([llength $other_pins]) / $gate_cluster))}]] {
     lappend leaf_inputs [[clock_buffer lane_leaf[incr index] BUFx8_ASAP7_75t_L $cluster] findITerm A]
@@ -335,9 +348,13 @@ puts "scan order: [llength $chains] chains, $rewired scan inputs rewired, $remov
 
 # Electrical repair
 # The gate copies load their enables. The scan controls are freed while their trees grow, as at placement.
+# Extraction read the slew on some enables of the gate copies up to 13% over the limit, where placement
+# parasitics had them within it, hence the margin. The fanout limit holds for this repair only: the
+# estimate misjudges nets of 80 and more loads, such as the scan enable's leaves.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 

@@ -70,4 +70,4 @@ exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/final.def -rd in_
 # Layout picture for the README, drawn headless with the supplies and the fill hidden
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/Fill cell false} $reports/ems_port_final.png
+    -display_option {{Instances/Physical/Fill cell} false} $reports/ems_port_final.png

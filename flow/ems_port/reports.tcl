@@ -5,7 +5,8 @@ set port_register_spread 35.0
 set lane_skew_budget 60.0
 set lane_insertion_limit 350.0
 
-# Slack at each corner, cell count, area, utilization and SLVT share
+# Slack at each corner, cell count, area, utilization and SLVT share. Taps count in the area, not in
+# the cells, and fill counts in neither.
 proc write_metrics {path} {
     set block [ord::get_db_block]
     set lines {}
@@ -22,11 +23,14 @@ proc write_metrics {path} {
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master getType] eq "CORE_WELLTAP"} {
             continue
         }
         incr cells
-        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[string match *_SL [$master getName]]} {
             incr slvt
         }

@@ -27,9 +27,14 @@ estimate_parasitics -global_routing
 write_metrics $reports/groute_metrics_before_repair.txt
 
 # Repair on global-route parasitics
+# The scan controls are freed for the electrical repair, as at placement. Extraction reads some
+# slews above the global router's estimate, hence the margins and, for this repair only, the fanout limit.
 set setup_margin 10
 set hold_margin 10
-repair_design
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 global_route -start_incremental
 detailed_placement

@@ -1,8 +1,4 @@
 # ems_port hold repair in the scan shift mode at both corners
-# In shift the lane is clocked from core_clk through its clock mux and trails the core flops by the
-# mux and the long wire to it. Inputs count from the mean arrival with no minimum delay, and the read
-# pointer's synchronizer takes core_clk data, so those paths need hold buffers that the functional
-# repair cannot see.
 source flow/common.tcl
 source flow/ems_port/settings.tcl
 source flow/ems_port/reports.tcl
@@ -24,6 +20,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/ems_port_shift.sdc
 
+# In shift the lane is clocked from core_clk through its clock mux and trails the core flops by the
+# mux and the long wire to it. The inputs count from the mean arrival with no minimum delay, and the
+# read pointer's synchronizer takes core_clk data, so these paths need hold buffers that the
+# functional repair cannot see.
 foreach corner {SS FF} {
     report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack -format end > $reports/shift_hold_before_$corner.txt
 }
@@ -34,9 +34,24 @@ set hold_margin 10
 # until the capture flops meet hold in shift at both corners. Equal chains leave the lane's
 # clock-to-data spread as it was, where the repair below would buffer each bit differently.
 # rx_valid passes an AND gate more than the data bits, so its first stage is the short delay cell.
+# Every stage goes beside the loads of its bit, so the chains are alike down to their wires.
 proc pin_buffer_output {port} {
     set pin_buffer [[lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0] getInst]
     return [[[$pin_buffer findITerm Y] getNet] getName]
+}
+proc load_centre {net} {
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr loads
+        }
+    }
+    return [list [ord::dbu_to_microns [expr {$x / $loads}]] [ord::dbu_to_microns [expr {$y / $loads}]]]
 }
 set chains {}
 foreach port [get_ports {rx_data[*]}] {
@@ -61,7 +76,7 @@ while {[set lane_slack [lane_hold_slack $capture_pins]] < $hold_margin} {
     }
     dict for {net cells} $chains {
         set cell [lindex $cells [expr {min($stages, 2) - 1}]]
-        insert_buffer -net $net -buffer_cell $cell -buffer_name lane_delay -net_name lane_delay
+        insert_buffer -net $net -buffer_cell $cell -location [load_centre $net] -buffer_name lane_delay -net_name lane_delay_net
     }
     estimate_parasitics -placement
 }
