@@ -51,12 +51,12 @@ module ems_request_queue (
     wire [4:0]  hazard;
     wire [4:0]  busy_soon;
     wire [11:0] compare_handle [0:4];
-    wire [11:0] handle_next [0:3];
-    wire [3:0]  tag_next [0:3];
+    wire [3:0]  tag_held [0:3];
+    wire        new_eligible;
+    wire [15:0] new_request;
 
-    // Bit 4j + i is set when entry j was queued before entry i, now and in the next cycle
+    // Bit 4j + i is set when entry j was queued before entry i
     wire [15:0] older;
-    wire [15:0] older_next;
 
     // Next state for a cycle without a grant (index 0) and with one (index 1)
     wire [3:0]  valid_next [0:1];
@@ -93,8 +93,7 @@ module ems_request_queue (
             end
 
             assign compare_handle[slot] = handle;
-            assign handle_next[slot] = push_slot[slot] ? req_handle : handle;
-            assign tag_next[slot] = push_slot[slot] ? req_tag : tag;
+            assign tag_held[slot] = tag;
         end
     endgenerate
 
@@ -103,22 +102,20 @@ module ems_request_queue (
         for (slot = 0; slot < 4; slot = slot + 1) begin : age
             for (peer = 0; peer < 4; peer = peer + 1) begin : pair
                 if (peer < slot) begin : first
-                    reg  peer_first;
-                    wire peer_first_next;
-
-                    assign peer_first_next = push_slot[slot] | (~push_slot[peer] & peer_first);
+                    reg peer_first;
 
                     always @(posedge clk) begin
-                        peer_first <= peer_first_next;
+                        if (push_slot[slot]) begin
+                            peer_first <= 1'b1;
+                        end else if (push_slot[peer]) begin
+                            peer_first <= 1'b0;
+                        end
                     end
 
                     assign older[4 * peer + slot] = peer_first;
                     assign older[4 * slot + peer] = ~peer_first;
-                    assign older_next[4 * peer + slot] = peer_first_next;
-                    assign older_next[4 * slot + peer] = ~peer_first_next;
                 end else if (peer == slot) begin : self
                     assign older[4 * slot + slot] = 1'b0;
-                    assign older_next[4 * slot + slot] = 1'b0;
                 end
             end
         end
@@ -186,18 +183,30 @@ module ems_request_queue (
     assign urgent = credit[1] & ~granted_last;
     assign critical = credit[2];
 
+    // A request pushed in this cycle arrives late from its partition, so it
+    // enters the next nomination only at the end: it is younger than every
+    // kept entry, and it is nominated when no kept entry is eligible. The hold
+    // rule never needs it, since it only holds an oldest entry that is blocked.
+    assign new_eligible = push & ~hazard[4];
+    assign new_request = 16'd1 << {req_handle[11:10], req_handle[1:0]};
+
     // Next nomination, once for each outcome of the grant
     generate
         for (outcome = 0; outcome < 2; outcome = outcome + 1) begin : next
             wire [3:0]  kept;
             wire [3:0]  eligible;
             wire [3:0]  first;
-            wire [3:0]  head_next;
+            wire [3:0]  oldest_kept;
+            wire        kept_eligible;
+            wire        gate;
             wire        has_credit;
             wire        hold_oldest;
             wire [15:0] slot_request [0:3];
             wire [7:0]  slot_address [0:3];
             wire [3:0]  slot_tag [0:3];
+            wire [15:0] kept_request;
+            wire [7:0]  kept_address;
+            wire [3:0]  kept_tag;
 
             // Entry state. A grant always frees the nominee's entry.
             if (outcome == 1) begin : free
@@ -213,19 +222,20 @@ module ems_request_queue (
             end
 
             assign valid_next[outcome] = kept | push_slot;
-            assign eligible = valid_next[outcome] & ~blocked_next & ~passed_next[outcome];
+            assign eligible = kept & ~hazard[3:0] & ~passed_next[outcome];
+            assign kept_eligible = |eligible;
 
-            // Oldest entry and oldest eligible entry
+            // Oldest kept entry and oldest eligible kept entry
             for (slot = 0; slot < 4; slot = slot + 1) begin : order
                 wire [3:0] ahead;
                 wire [3:0] ahead_eligible;
 
                 for (peer = 0; peer < 4; peer = peer + 1) begin : pair
-                    assign ahead[peer] = valid_next[outcome][peer] & older_next[4 * peer + slot];
-                    assign ahead_eligible[peer] = eligible[peer] & older_next[4 * peer + slot];
+                    assign ahead[peer] = kept[peer] & older[4 * peer + slot];
+                    assign ahead_eligible[peer] = eligible[peer] & older[4 * peer + slot];
                 end
 
-                assign head_next[slot] = valid_next[outcome][slot] & ~|ahead;
+                assign oldest_kept[slot] = kept[slot] & ~|ahead;
                 assign first[slot] = eligible[slot] & ~|ahead_eligible;
             end
 
@@ -236,20 +246,25 @@ module ems_request_queue (
             // waits for a bank that is free in the next cycle. Holding earlier
             // or always makes the held ports meet at that bank and lose more
             // slots than it saves.
-            assign hold_oldest = ~credit_next[2] & overtaken_next[outcome][1] & |(head_next & blocked_next & ~busy_next);
+            assign hold_oldest = ~credit_next[2] & overtaken_next[outcome][1] & |(oldest_kept & hazard[3:0] & ~busy_soon[3:0]);
             assign has_credit = credit_next[1] | (credit_next[0] & (outcome == 0));
-            assign nominee_next[outcome] = first & {4{has_credit & ~hold_oldest}};
+            assign gate = has_credit & ~hold_oldest;
+            assign nominee_next[outcome] = {4{gate}} & (kept_eligible ? first : (push_slot & {4{new_eligible}}));
 
             // Bank, address and tag of the nominee
             for (slot = 0; slot < 4; slot = slot + 1) begin : select
-                assign slot_request[slot] = nominee_next[outcome][slot] ? (16'd1 << {handle_next[slot][11:10], handle_next[slot][1:0]}) : 16'd0;
-                assign slot_address[slot] = nominee_next[outcome][slot] ? handle_next[slot][9:2] : 8'd0;
-                assign slot_tag[slot] = nominee_next[outcome][slot] ? tag_next[slot] : 4'd0;
+                assign slot_request[slot] = first[slot] ? (16'd1 << {compare_handle[slot][11:10], compare_handle[slot][1:0]}) : 16'd0;
+                assign slot_address[slot] = first[slot] ? compare_handle[slot][9:2] : 8'd0;
+                assign slot_tag[slot] = first[slot] ? tag_held[slot] : 4'd0;
             end
 
-            assign request_next[outcome] = slot_request[0] | slot_request[1] | slot_request[2] | slot_request[3];
-            assign address_next[outcome] = slot_address[0] | slot_address[1] | slot_address[2] | slot_address[3];
-            assign tag_choice[outcome] = slot_tag[0] | slot_tag[1] | slot_tag[2] | slot_tag[3];
+            assign kept_request = slot_request[0] | slot_request[1] | slot_request[2] | slot_request[3];
+            assign kept_address = slot_address[0] | slot_address[1] | slot_address[2] | slot_address[3];
+            assign kept_tag = slot_tag[0] | slot_tag[1] | slot_tag[2] | slot_tag[3];
+
+            assign request_next[outcome] = {16{gate}} & (kept_eligible ? kept_request : (new_request & {16{new_eligible}}));
+            assign address_next[outcome] = kept_eligible ? kept_address : req_handle[9:2];
+            assign tag_choice[outcome] = kept_eligible ? kept_tag : req_tag;
         end
     endgenerate
 
