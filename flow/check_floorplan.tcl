@@ -360,11 +360,23 @@ foreach clock $chain_clocks {
 if {$stitched} {
     set loose [expr {[dict size $flop_domain] - [dict size $chained]}]
     verdict [expr {$loose == 0}] chains/coverage "[dict size $chained] of [dict size $flop_domain] scan flops are on a chain"
+    # A clock whose flops all fit in one chain shorter than the rest cannot be balanced without
+    # mixing domains. It only ends its shift early, so it stays out of the comparison.
     set longest [tcl::mathfunc::max {*}$lengths]
-    set shortest [tcl::mathfunc::min {*}$lengths]
+    set balanced {}
+    set whole {}
+    foreach clock $chain_clocks length $lengths {
+        if {[llength [lsearch -all -exact $chain_clocks $clock]] == 1 && $length < (1.0 - $chain_balance) * $longest} {
+            lappend whole "$clock $length"
+        } else {
+            lappend balanced $length
+        }
+    }
+    set shortest [tcl::mathfunc::min {*}$balanced]
     set spread [expr {double($longest - $shortest) / $longest}]
     verdict [expr {$spread <= $chain_balance}] chains/balance \
-        [format "lengths %s differ by %.1f%%, allowed %.0f%%" [join $lengths /] [expr {100 * $spread}] [expr {100 * $chain_balance}]]
+        [format "lengths %s differ by %.1f%%, allowed %.0f%%, shorter whole domains: %s" [join $balanced /] \
+        [expr {100 * $spread}] [expr {100 * $chain_balance}] [expr {[llength $whole] ? [join $whole ", "] : "none"}]]
 } else {
     puts "NOTE chains: none is stitched yet"
 }
