@@ -11,3 +11,6 @@ ems_place_02,ems,place,-133.2,-28744.6,-54.3,31328,,8573.0,51386,2da7176
 ems_place_03,ems,place,-132.5,-28629.3,-73.7,29226,,8734.9,53139,2da7176
 ems_place_04,ems,place,-131.4,-52085.1,-73.2,,,9594.2,57674,2da7176
 ems_place_05,ems,place,-131.8,-58157.5,-73.7,,,9580.3,57487,2da7176
+ems_place_06,ems,place,-115.6,-7266.0,11.8,,,9676.3,57773,788b102
+ems_place_07,ems,place,0.0,0.0,11.6,,,9707.3,58149,97d12e9
+ems_port_signoff_01,ems_port,signoff,0.0,0.0,6.1,0,0,2766.3,12728,d5210bf
