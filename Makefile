@@ -19,6 +19,8 @@ all: ems_port-place ems-place
 -include flow/ems_port.mk
 -include flow/ems.mk
 -include tests/probe/probe.mk
+-include tests/fourstate/fourstate.mk
+-include tests/scan/scan.mk
 
 model:
 	$(MAKE) -C model/murphi all
