@@ -1,6 +1,7 @@
 # Rugao-EMS build
 #   make            both levels through global placement
 #   make ci         the checks that run on every landing
+#   make signoff    every level to GDS, the sign-off command and the project's own checks (hours)
 #   make model      Murphi models of the handle protocol and the bank pipeline (outside CI)
 #   make cases      regenerate tests/cases from the reference model
 
@@ -12,7 +13,7 @@ SIGNOFF     ?= signoff
 
 export BUILD THREADS
 
-.PHONY: all ci model cases bench early check-floorplan clean probe
+.PHONY: all ci signoff model cases bench early check-floorplan clean probe
 
 all: ems_port-place ems-place
 
@@ -33,6 +34,9 @@ bench:
 
 ci:
 	.ci/checks
+
+signoff:
+	flow/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*
