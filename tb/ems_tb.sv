@@ -259,6 +259,7 @@ module ems_tb;
   bit         nt_lost [PORTS][NOTICE_SLOTS];
   bit         nt_dropped [PORTS][NOTICE_SLOTS];
   longint     nt_sent_ps [PORTS][NOTICE_SLOTS];
+  longint     nt_release_cycle [PORTS][NOTICE_SLOTS];
   int         lane_posted [PORTS];
   int         lane_sent [PORTS];
   int         lane_gap_serial [PORTS];
@@ -623,6 +624,7 @@ module ems_tb;
     nt_lost[k][s] = 1'b0;
     nt_dropped[k][s] = 1'b0;
     nt_sent_ps[k][s] = 0;
+    nt_release_cycle[k][s] = 0;
     if (rising) begin
       nt_dep_port[k][s] = last_write_port[notice[11:0]];
       nt_dep_serial[k][s] = last_write_serial[notice[11:0]];
@@ -988,6 +990,7 @@ module ems_tb;
       return;
     end
     nt_released[k][found] = 1'b1;
+    nt_release_cycle[k][found] = core_cycle;
     if (!nt_falling[k][found]) model_framing[k]++;
     releases[k]++;
     releases_checked++;
@@ -1759,8 +1762,209 @@ module ems_tb;
       if (bursts[k] == 0) error($sformatf("port %0d never sent three waiting vectors on consecutive cycles", k));
       if (toggled[k] == 0) error($sformatf("port %0d sent no vector under a toggling hv_ready", k));
     end
+    hot_bank();
     core_cycles(30);
     check_registers();
+  endtask
+
+  // Hot bank
+  // Six lanes read one bank at full rate, three times what it can serve, and a seventh lane reads
+  // it now and then. The rare port has its credits free and is critical, and round-robin lets each
+  // hot port in at most once ahead of it, so a lone hot read may be released at most HOT_LANES
+  // cycles later than the lone reads of a quiet bank around it. Each later hot read is followed at
+  // once by a quiet read. When the hot read loses with the quiet read queued, it sits out a cycle
+  // and the quiet read takes the grant, so the quiet read may be released at most two cycles
+  // later than a lone one (the lost cycle, and the hot word ahead in the return register). The
+  // hot read can then lose a second round, since its sit-out may fall where it would have won,
+  // and may be released at most 2 * HOT_LANES + 2 cycles later (the sit-out, and the quiet word
+  // ahead). Every bank takes a turn, each port is the rare port on two banks, and the seed moves
+  // them.
+  localparam int HOT_LANES = 6;
+  localparam int HOT_PAIRS = 3;
+  localparam int HOT_HANDLES = 20;
+  localparam int RARE_GAP = 12;
+
+  int         hot_lane [HOT_LANES];
+  int         hot_next [HOT_LANES];
+  int         hot_bank_now;
+  int         rare_lane [16];
+  int         rare_first [16];
+  longint     hot_gap_longest;
+
+  function automatic bit [11:0] bank_handle(int bank, int address);
+    return {2'(bank / 4), 8'(address), 2'(bank % 4)};
+  endfunction
+
+  function automatic int release_delay(int k, int s);
+    return int'(nt_release_cycle[k][s] - core_edge_after(nt_sent_ps[k][s]));
+  endfunction
+
+  // Two notices wait in each hot lane, which reads its own handles of the hot bank.
+  function automatic void feed_hot_lanes();
+    int k;
+    bit [11:0] h;
+    for (int lane = 0; lane < HOT_LANES; lane++) begin
+      k = hot_lane[lane];
+      while (lane_posted[k] - lane_sent[k] < 2) begin
+        h = bank_handle(hot_bank_now, HOT_HANDLES * lane + hot_next[lane] % HOT_HANDLES);
+        void'(post_notice(k, {draw(14), draw(14)[19:0], h}, 1'b1, 1'b1));
+        hot_next[lane]++;
+      end
+    end
+  endfunction
+
+  // The bank counts as loaded once every unreleased read of the hot lanes is of that bank and they
+  // hold all but one lane's worth of credit between them.
+  function automatic bit hot_bank_loaded();
+    int k;
+    int held;
+    held = 0;
+    for (int lane = 0; lane < HOT_LANES; lane++) begin
+      k = hot_lane[lane];
+      if (release_low[k] >= lane_sent[k]) return 1'b0;
+      if ({nt_notice[k][release_low[k]][11:10], nt_notice[k][release_low[k]][1:0]} != hot_bank_now) return 1'b0;
+      held += outstanding[k];
+    end
+    return held >= (HOT_LANES - 1) * CREDIT;
+  endfunction
+
+  // A hot port that is passed over gets its return credits back within a few cycles, is then
+  // critical and wins the bank within HOT_LANES grants, so its releases never stop for long. The
+  // limit of 64 cycles leaves room for its own return buffer and still catches a port that is
+  // passed over again and again.
+  localparam int HOT_STARVED = 64;
+
+  task automatic check_hot_lanes();
+    int k;
+    longint since;
+    for (int lane = 0; lane < HOT_LANES; lane++) begin
+      k = hot_lane[lane];
+      if (release_low[k] < lane_sent[k]) begin
+        since = core_edge_after(nt_sent_ps[k][release_low[k]]);
+        if (last_release_cycle[k] > since) since = last_release_cycle[k];
+        if (core_cycle - since > hot_gap_longest) hot_gap_longest = core_cycle - since;
+        if (core_cycle - since > HOT_STARVED) begin
+          give_up($sformatf("port %0d: no read released for %0d cycles while it waited at hot bank %0d", k, HOT_STARVED, hot_bank_now));
+        end
+      end
+    end
+  endtask
+
+  // Release delay of read s beyond the later of two lone quiet reads, checked against a limit
+  function automatic int hot_excess(int k, int s, int earlier, int later, int limit, string what);
+    int reference;
+    int excess;
+    reference = release_delay(k, earlier);
+    if (release_delay(k, later) > reference) reference = release_delay(k, later);
+    excess = release_delay(k, s) - reference;
+    if (excess > limit) begin
+      error($sformatf("port %0d: %s (handle %03h) released %0d cycles after its notice, %0d more than a lone quiet read",
+                      k, what, nt_notice[k][s][11:0], release_delay(k, s), excess));
+    end
+    return excess;
+  endfunction
+
+  task automatic hot_bank();
+    int rare;
+    int quiet;
+    int last;
+    int seen;
+    int loaded;
+    int waited;
+    int first;
+    int excess;
+    int lone_longest;
+    int paired_longest;
+    int queued_longest;
+    bit [11:0] h;
+    traffic(1'b0, 1'b0);
+    for (int k = 0; k < PORTS; k++) ready_mode[k] = READY_HIGH;
+
+    // Contexts, written once
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int address = 0; address < 256; address++) begin
+        if (address < HOT_LANES * HOT_HANDLES + 1 + HOT_PAIRS || (address >= 128 && address < 131 + 3 * HOT_PAIRS)) begin
+          h = bank_handle(bank, address);
+          handle_state[h] = PARKED;
+          void'(post_write(bank / 4, h, random_context()));
+        end
+      end
+    end
+    waited = 0;
+    while (!writes_settled()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 1000) give_up("hot bank: the writes were not presented");
+    end
+    core_cycles(10);
+
+    loaded = 0;
+    hot_gap_longest = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      hot_bank_now = bank;
+      rare = (bank + seed) % PORTS;
+      rare_lane[bank] = rare;
+      for (int lane = 0; lane < HOT_LANES; lane++) hot_lane[lane] = (rare + 1 + lane + (lane >= 3)) % PORTS;
+
+      // Hot lanes on this bank, and the rare lane empty
+      waited = 0;
+      while (!hot_bank_loaded() || outstanding[rare] > 0) begin
+        feed_hot_lanes();
+        check_hot_lanes();
+        @(negedge core_clk);
+        waited++;
+        if (waited > 1000) give_up($sformatf("hot bank: the hot lanes did not load bank %0d", bank));
+      end
+
+      // Rare reads: lone quiet, lone hot, lone quiet, then hot, quiet at once behind it and lone
+      // quiet, HOT_PAIRS times
+      quiet = (bank + 8) % 16;
+      rare_first[bank] = lane_posted[rare];
+      last = rare_first[bank] + 2 + 3 * HOT_PAIRS;
+      for (int i = 0; i <= 2 + 3 * HOT_PAIRS; i++) begin
+        if (i == 1 || (i > 2 && i % 3 == 0)) begin
+          h = bank_handle(bank, HOT_LANES * HOT_HANDLES + i / 3);
+        end else begin
+          h = bank_handle(quiet, 128 + i);
+        end
+        nt_gap[rare][post_notice(rare, {draw(14), draw(14)[19:0], h}, 1'b1, 1'b1)] = (i > 2 && i % 3 == 1) ? 0 : RARE_GAP + below(14, 3);
+      end
+      seen = rare_first[bank];
+      waited = 0;
+      while (!nt_released[rare][last]) begin
+        feed_hot_lanes();
+        check_hot_lanes();
+        if (lane_sent[rare] > seen) begin
+          if ((seen - rare_first[bank] == 1 || (seen - rare_first[bank] > 2 && (seen - rare_first[bank]) % 3 == 0)) && hot_bank_loaded()) loaded++;
+          seen++;
+        end
+        @(negedge core_clk);
+        waited++;
+        if (waited > 4 * (RARE_GAP + 3) * (3 + 2 * HOT_PAIRS)) give_up($sformatf("port %0d: reads of hot bank %0d not released after %0d cycles", rare, bank, waited));
+      end
+    end
+    wait_settled(-1, 6000);
+
+    lone_longest = -100;
+    paired_longest = -100;
+    queued_longest = -100;
+    for (int bank = 0; bank < 16; bank++) begin
+      rare = rare_lane[bank];
+      first = rare_first[bank];
+      excess = hot_excess(rare, first + 1, first, first + 2, HOT_LANES, "lone hot read");
+      if (excess > lone_longest) lone_longest = excess;
+      for (int pair = 0; pair < HOT_PAIRS; pair++) begin
+        excess = hot_excess(rare, first + 3 + 3 * pair, first + 2 + 3 * pair, first + 5 + 3 * pair, 2 * HOT_LANES + 2, "hot read followed by a quiet one");
+        if (excess > paired_longest) paired_longest = excess;
+        excess = hot_excess(rare, first + 4 + 3 * pair, first + 2 + 3 * pair, first + 5 + 3 * pair, 2, "quiet read behind a hot one");
+        if (excess > queued_longest) queued_longest = excess;
+      end
+    end
+    $display("hot bank: released later than lone quiet reads by at most %0d cycles (lone hot reads), %0d (hot reads followed by a quiet one), %0d (quiet reads behind them)",
+             lone_longest, paired_longest, queued_longest);
+    $display("hot bank: %0d of %0d hot reads sent with the bank loaded, hot ports waited at most %0d cycles between releases",
+             loaded, 16 * (1 + HOT_PAIRS), hot_gap_longest);
+    if (loaded < 12 * (1 + HOT_PAIRS)) error("hot bank: the hot lanes did not keep their bank loaded, so the wait is unchecked");
   endtask
 
   // Handles for placed notices are written by the bench itself, away from the generated traffic.

@@ -51,7 +51,12 @@ Closed:
   change, and the Murphi models of the handle protocol and the bank pipeline
   (`make model`), each with its expected counterexample on the earlier rules.
 - RTL of both levels at full size, and a bench of twelve runs written from the
-  specification, all passing (`make ci`). Mutants pass at `ems_port`.
+  specification, all passing (`make ci`). Mutants pass at both levels. At
+  `ems` 26 of 30 are caught, and 19 of 20 in control logic. The survivors
+  are a sit-out flag and a hold-rule age bit in one request queue, which
+  only reorder grants, the lost reset of a write-pointer synchronizer and of
+  a context buffer flag, and a skid-buffer index bit that Verilator
+  truncates.
 - Both levels through global placement by `make` (the partition from a clean
   checkout in every CI run, the top by `make ems-place` in run `ems_place_04`),
   the partition's floorplan check (which fails on a deliberately bad settings
@@ -76,14 +81,6 @@ Open:
   half its estimate even at `CONTEXT_DEPTH` 14, the largest allowed.
 - The Murphi bank pipeline model still checks four credits, a two-entry buffer
   and oldest-only nomination, not the need-class allocation.
-- Mutants at `ems` catch 24 of 30 against 26 (a row in `signoff/pending`).
-  The allocator's survivors (round-robin pointer update, a need-class bit, the
-  sit-out flag, the hold rule's bank compare) change only the order of grants,
-  which no port-level run bounds yet; a run that bounds the wait at a hot bank
-  is the test to add. Other survivors: `hv_data` while `hv_valid` is low after
-  a core reset, which the interface leaves undefined; a write-pointer
-  synchronizer's reset, which a reset of the specified length hides; and a
-  skid-buffer index bit that Verilator truncates.
 - Not built yet: flat timing across the levels, the per-lane capture report,
   the IR-drop sum, the scan shift simulation and the four-state simulation.
 
