@@ -157,31 +157,43 @@ vectors in notice order.
      - Corridor, south edge of the bank field
      - Partition pin to queue, up to about 260 um for port 7
    * - 2
+     - Nominee register of the queue (bank request, address, tag)
+     - Corridor, central
+     - Hazard compare and nomination for the next cycle
+   * - 3
      - Allocation and bank command register
      - Corridor, central
-     - Nomination and round-robin grant
-   * - 3
+     - Need classes and round-robin grant
+   * - 4
      - SRAM read
      - Bank
      - Command register to the SRAM pins, about 250 um, 55 ps of setup
-   * - 4
+   * - 5
      - Bank output register (128 bits, port, tag)
      - Channel beside the bank's pins
      - SRAM clock to output, 218 ps in the kit's typical-only Liberty
-   * - 5
+   * - 6
      - Return buffer, or bypass into the return register with beat 0 (low 64
        bits)
      - Corridor, south edge of the bank field
      - 128-bit crossbar, up to about 200 um down a channel and as much again
        along the corridor
-   * - 6
+   * - 7
      - Return register beat 1, partition response register beat 0
      - Corridor and partition north edge
      - Return register to the partition pin
-   * - 7
+   * - 8
      - Partition response register beat 1
      - Partition north edge
      - Second beat
+
+The nominee register holds the queue's choice for the next allocation cycle.
+The queue works it out one cycle ahead, once for a grant in the current cycle
+and once for none, and the grant selects between the two at the register. An
+entry can therefore first be nominated in the second cycle after it enters the
+queue. Nominating a new request in its first cycle would put the hazard compare
+and the nomination behind the wire from the far partitions in one cycle, which
+missed by about 105 ps at placement (run record ``ems_place_06``).
 
 Because ``req_ready`` comes from a register, the queue lowers it while it still
 has room for the request that is already on its way.
@@ -226,7 +238,8 @@ released when the entry is written.
 Allocation
 ----------
 
-Allocation happens in one cycle, called g here.
+Allocation happens in one cycle, called g here. The nominations for g are
+worked out in g-1 and registered.
 
 1. Each port that holds a return credit nominates its oldest eligible request.
 2. Each port tells the banks how short of words its return channel is. It is
@@ -236,8 +249,9 @@ Allocation happens in one cycle, called g here.
 4. A request is eligible when its blocked bit is clear. A critical port whose
    nominee lost its bank, and which has another eligible request, leaves the
    losing request out for one cycle, so that it offers another bank instead of
-   waiting in line. Each request sits out at most once, so within its class it
-   keeps the round-robin bound on its wait.
+   waiting in line. Each request sits out at most once. Its sit-out can fall
+   in the cycle in which round-robin would have served it, so within its class
+   its wait is bounded by two rounds, not one.
 5. A port that is not critical, and whose oldest request has been overtaken by
    two younger grants, nominates nothing while that request waits for a bank
    that is free in the next cycle. The words granted ahead of it hold context
@@ -574,18 +588,20 @@ Read latency
 ~~~~~~~~~~~~
 
 Counting the stages of the read pipeline table, a read without bank contention
-takes 7 cycles from the partition request register to the second beat in the
-partition response register. The specification's bound is 8 cycles, counted to
-the second beat in the return register, which our count reaches at edge 6.
+takes 8 cycles from the partition request register to the second beat in the
+partition response register, and 7 to the second beat in the return register.
+The specification's bound is 8 cycles, so it holds at either register.
 The bound holds for a read that meets neither bank contention nor words of its
 own port waiting in the return buffer. Behind three waiting words of its own
-port, a read that met no other contention reaches its second beat at edge 12,
+port, a read that met no other contention reaches its second beat at edge 13,
 which the throughput requires and the bound does not cover. The probe bench
-measures the isolated case, and measured 7 cycles.
+measures the isolated case, and measured 8 cycles to the partition response
+register.
 
-The spare cycle is kept for one repeater stage on the longest request or return
-route, which is the corridor run to port 7. If we use it, all ports get the
-same stage so that latency stays equal.
+The first count was 7 cycles, with one spare cycle kept for a repeater stage on
+the longest route. The nominee register now takes that cycle, on every port, so
+latency stays equal across ports and no cycle is left for a repeater. The
+crossbar and the request and response routes must close in one cycle each.
 
 The longest stage is the crossbar at edge 5, with up to about 400 um of route.
 At SS a buffered route on M5 to M7 costs about 40 to 50 ps per 100 um (our
@@ -597,10 +613,10 @@ Context buffer depth
 
 ``CONTEXT_DEPTH`` has a lower bound from throughput (*Rugao-EMS design review*,
 finding R7). An entry lives from the FIFO pop to the cycle after its header
-vector leaves. That is one cycle to the request register, seven to the second
+vector leaves. That is one cycle to the request register, eight to the second
 response beat, one for the check, one to write the entry, one into the header
-vector register, and the cycle after the vector leaves, about 12 cycles without
-contention. At one notice every two cycles, six entries are busy.
+vector register, and the cycle after the vector leaves, about 13 cycles without
+contention. At one notice every two cycles, six or seven entries are busy.
 
 On top of that, the port needs an entry for each word of backlog that its return
 buffer may hold (two), and the longest wait from request to grant holds its
@@ -613,9 +629,9 @@ cycles holds T/2 further entries.
    * - Term
      - Value
    * - Entry lifetime without contention, L
-     - 12 cycles
+     - 13 cycles
    * - Entries busy at full rate, L/2
-     - 6
+     - 6.5
    * - Backlog in the return buffer, B
      - 3 words
    * - Longest request-to-grant wait, T
@@ -623,7 +639,7 @@ cycles holds T/2 further entries.
    * - Entries held by that wait, T/2
      - 4
    * - Bound, L/2 + B + T/2
-     - 13
+     - 14
 
 The probe bench measures the wait histogram at full load. With random handles
 the longest wait was 17 to 22 cycles, though waits of 16 cycles or more were
@@ -635,7 +651,13 @@ probe runs, not on the formula, which with the measured tail of the waits (T of
 17 to 22 cycles) would ask for 18 to 20 entries that the runs never used. The
 specification accepts 8 to 14 and the cell count chooses between the bound and
 14. Both give far fewer cells than the estimate of 20,000, so we take 14, the
-nearest, which also leaves one entry of margin over the probe's bound.
+nearest, which also left one entry of margin over the probe's bound.
+
+The nominee register added a cycle to every read, and that margin is spent. At
+depth 14 with the nominee register, the probe's random run lost no return slot
+for want of entries in seeds 1 to 27, and one slot to round-robin in seed 26
+(2.0003 cycles per vector on that seed). All 14 entries were in use in about 5%
+of port-cycles, as before.
 
 Partition area
 ~~~~~~~~~~~~~~
@@ -788,7 +810,18 @@ counts, and the goal is 2.0 at most.
    * - ``random_handles``
      - Random handles on the write ports and the lanes
    * - ``backpressure``
-     - Random traffic with ``hv_ready`` dropped at random
+     - Random traffic with ``hv_ready`` dropped at random. Then each bank in
+       turn is read by six ports at full rate, three times what it can serve,
+       while a seventh port reads it now and then between lone reads of an
+       idle bank. The rare port has its credits free and is critical, so
+       round-robin lets each hot port in at most once ahead of it, and a lone
+       read of the hot bank must be released at most six cycles later than
+       the lone reads of the idle bank. When a hot read that is followed at
+       once by a read of the idle bank loses, it sits out a cycle and the
+       idle-bank read takes the grant (Allocation, rule 4). That read must be
+       released at most two cycles later than a lone one, and the hot read at
+       most 14 cycles later, since its sit-out can cost it a second round. A
+       hot port that goes 64 cycles without a release also fails the run.
    * - ``race``
      - Reads racing writes to one handle, and a handle written again after its
        release with a word that differs in every bit

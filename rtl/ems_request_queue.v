@@ -5,6 +5,9 @@
 // nomination is worked out one cycle ahead, for both outcomes of the current
 // grant, and registered, so the allocation cycle starts from registers. The
 // blocked and busy bits come from the write pipeline a cycle ahead as well.
+// A request that arrives from its partition is first nominated in the second
+// cycle after its push, since the wire from the far partitions and the
+// nomination do not fit in one cycle together.
 module ems_request_queue (
     input  wire         clk,
     input  wire         rst_n,
@@ -52,8 +55,6 @@ module ems_request_queue (
     wire [4:0]  busy_soon;
     wire [11:0] compare_handle [0:4];
     wire [3:0]  tag_held [0:3];
-    wire        new_eligible;
-    wire [15:0] new_request;
 
     // Bit 4j + i is set when entry j was queued before entry i
     wire [15:0] older;
@@ -183,13 +184,6 @@ module ems_request_queue (
     assign urgent = credit[1] & ~granted_last;
     assign critical = credit[2];
 
-    // A request pushed in this cycle arrives late from its partition, so it
-    // enters the next nomination only at the end: it is younger than every
-    // kept entry, and it is nominated when no kept entry is eligible. The hold
-    // rule never needs it, since it only holds an oldest entry that is blocked.
-    assign new_eligible = push & ~hazard[4];
-    assign new_request = 16'd1 << {req_handle[11:10], req_handle[1:0]};
-
     // Next nomination, once for each outcome of the grant
     generate
         for (outcome = 0; outcome < 2; outcome = outcome + 1) begin : next
@@ -197,7 +191,6 @@ module ems_request_queue (
             wire [3:0]  eligible;
             wire [3:0]  first;
             wire [3:0]  oldest_kept;
-            wire        kept_eligible;
             wire        gate;
             wire        has_credit;
             wire        hold_oldest;
@@ -223,7 +216,6 @@ module ems_request_queue (
 
             assign valid_next[outcome] = kept | push_slot;
             assign eligible = kept & ~hazard[3:0] & ~passed_next[outcome];
-            assign kept_eligible = |eligible;
 
             // Oldest kept entry and oldest eligible kept entry
             for (slot = 0; slot < 4; slot = slot + 1) begin : order
@@ -249,7 +241,7 @@ module ems_request_queue (
             assign hold_oldest = ~credit_next[2] & overtaken_next[outcome][1] & |(oldest_kept & hazard[3:0] & ~busy_soon[3:0]);
             assign has_credit = credit_next[1] | (credit_next[0] & (outcome == 0));
             assign gate = has_credit & ~hold_oldest;
-            assign nominee_next[outcome] = {4{gate}} & (kept_eligible ? first : (push_slot & {4{new_eligible}}));
+            assign nominee_next[outcome] = {4{gate}} & first;
 
             // Bank, address and tag of the nominee
             for (slot = 0; slot < 4; slot = slot + 1) begin : select
@@ -262,9 +254,9 @@ module ems_request_queue (
             assign kept_address = slot_address[0] | slot_address[1] | slot_address[2] | slot_address[3];
             assign kept_tag = slot_tag[0] | slot_tag[1] | slot_tag[2] | slot_tag[3];
 
-            assign request_next[outcome] = {16{gate}} & (kept_eligible ? kept_request : (new_request & {16{new_eligible}}));
-            assign address_next[outcome] = kept_eligible ? kept_address : req_handle[9:2];
-            assign tag_choice[outcome] = kept_eligible ? kept_tag : req_tag;
+            assign request_next[outcome] = {16{gate}} & kept_request;
+            assign address_next[outcome] = kept_address;
+            assign tag_choice[outcome] = kept_tag;
         end
     endgenerate
 

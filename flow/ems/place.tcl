@@ -14,6 +14,12 @@ set_dont_use $placement_dont_use
 read_constraints constraints/ems_func.sdc
 set_layers $top_routing_layer
 
+# Lane clocks propagated
+# Each lane clock runs from its port straight to a partition pin, and its whole tree is inside
+# the partition. With an ideal clock the partition's view takes that tree out of the capture
+# time, while the lane's pin timing relies on it, so the lanes would read about 150 ps short.
+set_propagated_clock [get_clocks rx_clk*]
+
 # First placement, and the top's chains stitched along it
 global_placement -density $place_density
 source flow/ems_port/scan_stitch.tcl

@@ -12,6 +12,8 @@ module ems_probe;
   localparam longint HISTORY = 16;
   localparam longint TRACE_DEPTH = 24;
   localparam int LATENCY_LIMIT = 8;
+  // Cycles from a push into the queue to the first cycle in which the queue can nominate it
+  localparam int FIRST_NOMINATION = 1;
 
   // A read that its port nominates in every cycle is granted within eight
   // grants of its bank once the port is critical, and the random runs wait
@@ -571,7 +573,7 @@ module ems_probe;
       tag = int'(tap_beat_tag[k]);
       latency = int'(cycle - start_cycle[k][tag]);
       if (latency >= LATENCY_BINS) latency = LATENCY_BINS - 1;
-      if (wait_of[k][tag] > 0) latency_bank[latency]++;
+      if (wait_of[k][tag] > FIRST_NOMINATION) latency_bank[latency]++;
       else if (held[k][tag] || load_cycle[k][tag] - grant_cycle[k][tag] > 4) latency_queued[latency]++;
       else latency_clear[latency]++;
     end
@@ -905,8 +907,8 @@ module ems_probe;
   endfunction
 
   // A read is without contention when it left the request register at once,
-  // was granted in its first cycle in the queue and went straight into the
-  // return register.
+  // was granted in the first cycle in which its queue could nominate it and
+  // went straight into the return register.
   function automatic void report_latency();
     int clear_max;
     int clear_min;
