@@ -14,3 +14,5 @@ ems_place_05,ems,place,-131.8,-58157.5,-73.7,,,9580.3,57487,2da7176
 ems_place_06,ems,place,-115.6,-7266.0,11.8,,,9676.3,57773,788b102
 ems_place_07,ems,place,0.0,0.0,11.6,,,9707.3,58149,97d12e9
 ems_port_signoff_01,ems_port,signoff,0.0,0.0,6.1,0,0,2766.3,12728,d5210bf
+ems_place_08,ems,place,-104.5,-22864.0,11.6,,,9761.5,58477,f1683e1
+ems_place_09,ems,place,-6.2,-6.2,11.9,,,9703.3,57941,25d1050
