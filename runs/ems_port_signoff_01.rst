@@ -91,5 +91,8 @@ parasitics to 58.1 ps with extraction, against the budget of 60; the spread is
 measured by the project's own report, and the command's per-lane figure is not
 part of its output.
 
+.. image:: ../doc/images/ems_port_final.png
+   :width: 160
+
 The SRAM does not appear at this level. The drop is the partition's own and
 must be added to the top's, which has not been run.

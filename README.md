@@ -14,76 +14,94 @@ read arbitration, the read crossbar and the register ring node; the partition
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Placed figures are at
-the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the
-specification's uncertainty, and ideal clocks unless a clock tree is named. The
-SRAM has a typical-only model, so every figure that involves it is an estimate.
+Figures come from the runs named, on the commit given. They are at the SS
+corner (0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the
+specification's uncertainty, unless another corner is named. Placed figures of
+the top use ideal core and ring clocks. The SRAM has a typical-only model, so
+every figure that involves it is an estimate.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `core_clk` at SS, `ems_port` placed | slack >= 0 (placement goal: -42 ps, 5% of the period) | +90.6 ps | `ems_port_place_05`, e1c9252 |
-| `core_clk` at SS, `ems` placed, inside the top | slack >= 0 (placement goal: -42 ps, 5% of the period) | **-93.0 ps** (allocation path, 25 levels) | `ems_place_04`, 2da7176 |
-| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 | **-131.4 ps** (lane inputs, against the partition's pre-tree view) | `ems_place_04`, 2da7176 |
-| Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 8fd3b61 |
-| Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (seeds 1 to 12) | bench `random_handles`, 8fd3b61 |
-| Read latency without contention | <= 8 cycles | 7 cycles | probe `isolated`, 8fd3b61 |
-| Lane clock-to-data spread | <= 60 ps | 36.2 ps at global route, SS (`ems_port` only) | `ems_port` shift_03, working tree of this commit |
-| `rx_clk` insertion | <= 350 ps | 189.6 ps at SS (`ems_port` tree, placement parasitics) | `ems_port` cts_02, working tree of this commit |
-| `core_clk` insertion, flat | <= 595 ps | not measured (partition alone 180 ps mean at SS) | `ems_port` cts_02 |
-| `core_clk` skew across levels | <= 100 ps | not measured | none |
-| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | not measured | none |
-| SLVT share | <= 35% per level | `ems_port` 0.0%, `ems` 3.0% | place runs above |
-| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.31% (estimate, flat activity); top not run | `ems_port_place_05` |
-| Cells, `ems` | estimate 19,000, ceiling 38,000 | 47,244 at synthesis | `ems_allocation_01` |
-| Cells, `ems_port` | estimate 20,000 | 11,205 placed, `CONTEXT_DEPTH` 14 | `ems_port_place_05` |
-| Partition outline | 58% at start | 36.2 x 121.0 um, 59.6% placed | `ems_port_place_05` |
+| `core_clk` at SS, `ems_port` | slack >= 0 | +6.0 ps, routed and extracted, signed off | `ems_port_signoff_01`, d5210bf |
+| Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_signoff_01`, d5210bf |
+| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | -6.2 ps (a header vector of `u_port0` to the notch) | `ems_place_09`, 25d1050 |
+| `core_clk` at SS, `ems` placed, inside the top | slack >= 0 (placement goal: -42 ps) | +0.9 ps | `ems_place_09`, 25d1050 |
+| Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 25d1050 |
+| Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 27 give 2.0000 except seed 26, 2.0003 | bench `random_handles` and probe, 25d1050 |
+| Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 25d1050 |
+| Lane clock-to-data spread | <= 60 ps | 58.1 ps at SS, 34.3 ps at FF (`ems_port` alone, extracted, the partition's own report) | `ems_port_signoff_01`, d5210bf |
+| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | `ems_port` signed off at SS, TT and FF (pin timing on both edges); at the top +88 ps at SS on lane 7 at placement; no flat per-lane report yet | `ems_port_signoff_01`, `ems_place_09` |
+| `rx_clk` insertion | <= 350 ps | 202.0 ps at SS (`ems_port`, extracted) | `ems_port_signoff_01`, d5210bf |
+| `core_clk` insertion, flat | <= 595 ps | not measured; the partition alone 175.7 ps mean at SS | `ems_port_signoff_01` |
+| `core_clk` skew across levels | <= 100 ps | not measured (the top has no clock tree) | none |
+| Port registers from the mean | <= 35 ps (flat) | `ems_port` alone 9.7 ps at SS, 12.9 ps at FF; flat not measured | `ems_port_signoff_01` |
+| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 0.8% (placed) | `ems_port_signoff_01`, `ems_place_09` |
+| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); top not run | `ems_port_signoff_01` |
+| Cells, `ems` | estimate 19,000, ceiling 38,000 | 48,073 at synthesis, 57,941 placed | `ems_place_09`, 25d1050 |
+| Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
+| Partition outline | 58% at start | 36.2 x 121.0 um, 59.6% placed, 65.8% routed | `ems_port_signoff_01` |
 | Top outline | L, notch 40% W x 50% H | 384.6 x 351.0 um, notch 153.8 x 175.5 um | `ems_floorplan_01` |
-
 
 ## Status
 
-Nothing is signed off yet: no level has a routed database, and `signoff run`
-has been run whole on neither level.
+`ems_port` is signed off: the whole `signoff run` gave SIGNOFF PASS on its
+routed database (run `ems_port_signoff_01`, commit d5210bf; the partition's RTL
+and scripts have not changed since). The top is placed but has no clock tree
+or routing, and `signoff run` has not been run whole on it, so the design as a
+whole is not signed off.
 
 Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes,
-  the review table with both plan reviews and the review of the allocation
-  change, and the Murphi models of the handle protocol and the bank pipeline
-  (`make model`), each with its expected counterexample on the earlier rules.
+  the review table with both plan reviews and the reviews of later
+  architecture changes, and the Murphi models of the handle protocol and the
+  bank pipeline (`make model`), each with its expected counterexample on the
+  earlier rules.
 - RTL of both levels at full size, and a bench of twelve runs written from the
-  specification, all passing (`make ci`). Mutants pass at both levels. At
-  `ems` 26 of 30 are caught, and 19 of 20 in control logic. The survivors
-  are a sit-out flag and a hold-rule age bit in one request queue, which
-  only reorder grants, the lost reset of a write-pointer synchronizer and of
-  a context buffer flag, and a skid-buffer index bit that Verilator
-  truncates.
-- Both levels through global placement by `make` (the partition from a clean
-  checkout in every CI run, the top by `make ems-place` in run `ems_place_04`),
-  the partition's floorplan check (which fails on a deliberately bad settings
-  file), and the early sign-off of both levels.
+  specification, all passing, with coverage and mutants in CI at both levels:
+  `ems` 100% of lines and 99.4% of branches, 26 of 30 mutants caught (19 of 20
+  in control logic); `ems_port` 100% and 98.5%, 27 of 30 mutants.
+- Both levels placed by `make` within the placement goal at SS, the top
+  against the routed partition's views (`ems_place_09`).
+- `ems_port` through scan, clock trees, routing, GDS and its views for each
+  corner, signed off.
+- The project's own checks in CI: the floorplan and scan check of the placed
+  partition, the four-state simulation (`make fourstate`) and the scan shift
+  simulation of the partition's chains (`make scan-shift`), each with a bad
+  input that it must reject. The scan shift simulation also passed on the
+  top's 40 chains at placement (15 minutes, outside CI).
 
 Open:
-- `ems` misses the placed setup target. The allocation path (queue entry,
-  nomination, need class, round-robin grant, command select) has 23 to 26
-  levels since the need-class allocation went in and reads -93.0 ps. The fix is
-  in the RTL: take the class and hold decisions out of the grant cycle.
-- The lane inputs at the top read -131.4 ps because the partition's views were
-  written before its clock tree. Views from the routed partition replace them.
-- A short global route of the top estimates about 29,000 overflow, most of it
-  over the bank field where the 128-bit crossbar runs. The plan's 64-bit
-  fallback is not built.
-- The partition's clock trees and routing are in progress (runs `ems_port_cts_01`
-  and `ems_port_shift_01`); nothing is routed to GDS yet.
-- The top's chains cannot meet the 10% balance while chains keep to one clock
-  domain (7 core chains of 1,576 flops, one ring chain of 122).
+- The top's routing. A global route of the placed top leaves about 16,900
+  overflow after eight congestion iterations, almost all on horizontal layers
+  over the lower bank row and the corridor between x = 100 and 200 um, where
+  the 128-bit crossbar, the write data of each bank group (whose banks face
+  two channels) and the header vectors of ports 0 to 3 cross
+  (`ems_groute_01`).
+- The top's clock tree, routing, final views and whole sign-off; flat timing
+  across the levels, the flat insertion, skew and port-register spread, the
+  per-lane report of all eight lanes at both corners, and the sum of the two
+  levels' IR drops. `make signoff` runs what exists and fails at the top's
+  sign-off.
+- The nominee register took the plan's spare latency cycle, so latency is at
+  its bound (8 cycles) and `CONTEXT_DEPTH` 14, the largest allowed, has no
+  entry of margin left over the probe's runs. One probe seed of 27 lost a
+  return slot to round-robin.
 - `ems` is 2.5 times its cell estimate and over the ceiling in its limits file
   (the synthesis size check allows 1.5 times the ceiling); `ems_port` is about
-  half its estimate even at `CONTEXT_DEPTH` 14, the largest allowed.
+  half its estimate even at `CONTEXT_DEPTH` 14.
 - The Murphi bank pipeline model still checks four credits, a two-entry buffer
-  and oldest-only nomination, not the need-class allocation.
-- Not built yet: flat timing across the levels, the per-lane capture report,
-  the IR-drop sum, the scan shift simulation and the four-state simulation.
-
+  and oldest-only nomination in the allocation cycle, not the need-class
+  allocation or the registered nomination.
+- Mutant survivors at `ems`: two changes to the sit-out and hold rules that only
+  reorder grants, a write-pointer synchronizer's reset that a reset of the
+  specified length hides, a context buffer flag's reset, and a skid-buffer
+  index bit that Verilator truncates.
+- The four-state simulation runs the RTL, whose `if` takes an unknown condition
+  as false, so it catches a missing reset only where the unknown reaches a
+  control output; a skipped ring or lane reset passes it.
+- The bench's twelve runs take 29 to 36 s together on this machine, close to
+  their 40 s budget.
+- The RTL is not frozen.
 
 ## Building and testing
 
@@ -95,11 +113,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur`
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants at both levels, `ems_port` through global placement with its floorplan check, and the early sign-off of both levels |
+| `make ci` | The test command: lock, design, bench, coverage and mutants at both levels, the four-state simulation, `ems_port` through global placement with its floorplan check and scan shift simulation, and the early sign-off of both levels |
+| `make signoff` | Both levels to their last stage, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make` | Both levels through global placement. The top reads the partition's views from its routed database, which takes the partition through its clock trees and routing first; `EMS_PORT_VIEW_STAGE=place` takes them from its placement instead |
 | `make model` | The Murphi models of the handle protocol and the bank pipeline (outside CI) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make probe` | The probe bench: request-to-grant waits, read latency, lost return slots |
+| `make fourstate` | Four-state simulation of the top's RTL after reset |
+| `make scan-shift` | Scan shift simulation of a placed level's chains (`SCAN_LEVEL`, `SCAN_ODB`) |
 
 Build results go to `build/`. Stages are redone when the content of their
 inputs changes.
@@ -112,7 +133,7 @@ inputs changes.
 | `sim/` | Simulation models of the SRAM macro and the LVT clock gate |
 | `tb/` | The self-checking testbench and its list of open runs |
 | `model/` | Reference model, case generator and Murphi models |
-| `tests/` | Cases read by the bench, and the probe bench |
+| `tests/` | Cases read by the bench, the probe bench, the four-state and scan shift simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `designs/`, `signoff/` | Sign-off configuration, locked limits and the pending list |
