@@ -13,6 +13,10 @@ Murphi models (the handle protocol model and the bank pipeline model, described
 in *Rugao-EMS model checking*), or a flow run recorded under ``runs/``. A check
 that is not built yet is marked so.
 
+At commit b538ecc every testbench run and both models named below pass, and the
+flow runs named below meet their targets, with one miss: R11's flat timing
+script is not built, because the top has no clock tree yet.
+
 First review
 ------------
 
@@ -122,7 +126,9 @@ First review
      - serious
      - The partition is sized from its flop and cell area, about 4,900 um\
        :sup:`2` (38 x 130 um). The outline grows to about 385 x 360 um.
-     - Synthesis and placement of ``ems_port`` at 58%
+     - Synthesis and placement of ``ems_port`` at 58% (run
+       ``ems_port_place_05``: 59.6% placed, +90.6 ps), and its sign-off
+       (``ems_port_signoff_01``: 65.8% routed, SIGNOFF PASS)
    * - R10
      - With the command registers out in the bank channels and the hazard
        compare in the allocation cycle, the allocation path is about 1,013 ps in
@@ -132,7 +138,8 @@ First review
        write handle beside them, a blocked bit per queue entry registered the
        cycle before, LVT first.
      - Placement of ``ems``, timed at SS with scan, clock gates, OCV and
-       uncertainty
+       uncertainty (run ``ems_place_09``: +0.9 ps inside the top, -6.2 ps at
+       its worst output, within the placement goal of -42 ps)
    * - R11
      - Each level holds its port registers within 41.7 ps of that level's mean clock
        arrival. If the top's write-port registers were clocked 90 ps ahead of
@@ -144,7 +151,9 @@ First review
        35 ps of the flat mean at SS and FF. The top's taps are balanced to the
        routed partition's measured arrival.
      - Flat timing script (insertion, skew and port-register spread at both
-       corners), not built yet
+       corners), not built yet: a miss until the top has its clock tree. The
+       partition alone holds its port registers within 9.7 ps at SS and
+       12.9 ps at FF (``ems_port_signoff_01``).
 
 Second review
 -------------
