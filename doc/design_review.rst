@@ -310,3 +310,116 @@ a small cycle model of the stated rules.
      - The fallback also limits each bank to one read every two cycles or
        gives each bank credits of its own. The fallback is not built.
      - Not built
+
+Review of the nominee register
+------------------------------
+
+The request queue now registers its nomination a cycle ahead, and a pushed
+request is first nominated in the second cycle after its push (run record
+``ems_place_08``). That adds a cycle to every read, so the change was reviewed
+the same way. These cases were worked and found no fault. A read takes 7 cycles
+to its second beat in the return register, where the specification counts, and
+8 to the partition response register. A read that enters the queue at the edge
+where a write to its handle enters wi or w0 is blocked in its first allocation
+cycle, as in the plan's example for handle 0x405. A port never has more than
+five words out, ``req_ready`` never admits a push into a full queue, and a core
+reset in the cycle of a push leaves the queue empty. *Rugao-EMS interface*
+states no latency and no first-nomination cycle. A random run of the queue alone
+with these checks (200,000 cycles, three seeds) found no error, and the same
+run catches the earlier queue, which nominated a request in the cycle after its
+push, and a queue without the handle compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Random handles at full load, probe seed 26, ``CONTEXT_DEPTH`` 14. Port 3
+       loses one return slot to round-robin and reads 2.0003 cycles per vector
+       against the specification's 2.0. The other 44 seeds from 1 to 45 read
+       2.0000. A build with the earlier queue loses one slot on seed 15
+       instead, so the loss is older than the change, which leaves it at one
+       seed in 45. The depth is already at the specification's ceiling, so it
+       cannot buy the slot back. The plan reports the figure without calling
+       it a miss, it is not listed as pending, and the probe passes the run.
+     - serious
+     - Open. The probe now fails any full-load run above 2.0 cycles per vector
+       and runs seeds 15 and 26, and the miss stands in ``signoff/pending``.
+     - Probe bench, ``random`` with seeds 15 and 26, which are not in the
+       probe's list of runs until this review. The bench runs
+       ``random_handles`` with seed 1 only.
+   * - B2
+     - *Rugao-EMS plan*, Read latency, still places the crossbar at edge 5.
+       The pipeline table now has the bank output register at edge 5 and the
+       crossbar on the path that ends at edge 6. The README says that latency
+       is at its bound of 8 cycles, but at the return register, where the
+       specification counts, a read arrives in 7.
+     - minor
+     - Plan and README corrected.
+     - Plan text, probe ``isolated``
+   * - B3
+     - *Rugao-EMS plan*, Context buffer depth, says that the measured lifetime
+       of about 13 cycles makes the estimate low. The estimate is now 13, and
+       the measurement came before the extra cycle. With T of 17 to 22 the
+       formula now asks for 18 to 21 entries, not 18 to 20. The text gives two
+       words of backlog and the table three. The probe bound of 13 under
+       Estimates and measured figures comes from runs without the nominee
+       register.
+     - minor
+     - Plan corrected; the probe sweep at depth 14 with the nominee register
+       (seeds 1 to 45) is the measured figure.
+     - Probe bench at depth 13, not run again
+   * - B4
+     - *Rugao-EMS plan*, Allocation, says that a request entering the queue in
+       g-1 gets its blocked bit from the compare made as it enters. Such a
+       request is no longer nominated in g. Its first nomination is in g+1,
+       with the bit from the compare of its stored handle in g, and the compare
+       at the push now feeds only the sit-out check.
+     - minor
+     - Plan corrected.
+     - Grant assertions in ``ems_allocator``, ``race``
+   * - B5
+     - *Rugao-EMS model checking*, Bank pipeline model, ties the model to the
+       plan's edges 1 to 7, which the plan now numbers 1 to 8 with the command
+       register at edge 3. The model grants a request in the cycle after it
+       enters the queue, and the list of ways in which the RTL differs from
+       the model leaves out the later first nomination.
+     - minor
+     - Model checking document corrected. The model was not run with the
+       later nomination.
+     - Bank pipeline model, not run again
+   * - B6
+     - *Rugao-EMS plan*, Read pipeline, gives the 105 ps miss as run
+       ``ems_place_06``, but it was measured in ``ems_place_08``. Its table
+       gives up to about 260 um from the partition pin to the queue, while
+       ``ems_place_08`` traces about 400 um from ``u_port6``, because the
+       queues sit west of centre beside the allocator.
+     - minor
+     - Plan corrected.
+     - ``ems_place_08``, ``ems_place_09``
+   * - B7
+     - In ``ems_request_queue`` the registers ``entry_passed`` and
+       ``entry_busy_next`` are loaded but never read, since the next
+       nomination uses the sit-out and busy terms directly. Synthesis drops
+       them, and no test can catch a mutant of either.
+     - minor
+     - Both registers removed; the probe keeps its own copies for its cause
+       counts.
+     - Verilator lint with ``-Wall`` (``UNUSEDSIGNAL``), not in CI
+   * - B8
+     - A critical port's nominee loses in g-1 while its other request is still
+       eligible, and in g-1 a write to that request's handle enters wi. The
+       other request is blocked in g, yet the loser sits out in g because the
+       check reads the blocked bits of g-1. The port then nominates nothing in
+       g and the loser has spent its one sit-out. In the random run of the
+       queue this happened in about one sit-out in eight. The check predates
+       the nominee register, which kept it.
+     - minor
+     - Open
+     - None. The probe does not count sit-outs that leave a port without a
+       nominee.

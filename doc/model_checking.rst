@@ -138,7 +138,7 @@ the plan's tables.
      - Model state
    * - wi, w0, w1
      - ``wi``, ``w0``, ``w1`` (handle and word)
-   * - Top request queue (edge 1) with its blocked bits
+   * - Top request queue (edge 1) with its blocked bits, and the nominee register (edge 2)
      - ``queue``, ``queue_count``
    * - Busy bit of the bank
      - ``busy``
@@ -146,15 +146,15 @@ the plan's tables.
      - ``priority``
    * - Return credit
      - ``credit``
-   * - Bank command register (w2, edge 2)
+   * - Bank command register (w2, edge 3)
      - ``command``, a read with port, handle and expected word, or a write
-   * - SRAM access (w3, edge 3)
+   * - SRAM access (w3, edge 4)
      - ``memory``, ``sram``
-   * - Bank output register (edge 4)
+   * - Bank output register (edge 5)
      - ``output``
-   * - Return buffer (edge 5)
+   * - Return buffer (edge 6)
      - ``buffer_count``
-   * - Return register, beats 0 and 1 (edges 5 to 7)
+   * - Return register, beats 0 and 1 (edges 6 to 8)
      - ``beat``
 
 .. list-table::
@@ -240,7 +240,12 @@ What we had to decide:
   write cannot block a read.
 
 The allocator RTL (``ems_request_queue``, ``ems_allocator``) differs from the
-model in three ways, none of which changes what the model checks. It folds the
+model in four ways, none of which changes what the model checks. It registers
+each nomination a cycle ahead, so a request is first nominated in the second
+cycle after it enters the queue where the model nominates it in the first. We
+take that to remove interleavings rather than add any, since a request that
+waits a cycle is a case the model already covers through lost grants, but the
+model has not been run with the later nomination. It folds the
 busy bit into each entry's blocked bit, which compares the handle with wi and
 the bank with w0, and that gives the same eligibility because a write to the
 handle in w1 is also a write to its bank. It charges a grant to the credit
@@ -254,8 +259,7 @@ another bank and words from two banks for one port in one cycle, which the rule
 of one nominee per port already excludes. A run with two banks and three handles
 did not finish within the limit (see Results). It also leaves out the other
 write ports, which never meet at a bank, the data on the return side, the
-partition response register, SEC-DED encoding and ``INJECT``, and the spare
-repeater cycle.
+partition response register, SEC-DED encoding and ``INJECT``.
 
 Results
 -------

@@ -155,7 +155,7 @@ vectors in notice order.
    * - 1
      - Top request queue, 4 entries per port, registered ``req_ready``
      - Corridor, south edge of the bank field
-     - Partition pin to queue, up to about 260 um for port 7
+     - Partition pin to queue, up to about 400 um for the far ports
    * - 2
      - Nominee register of the queue (bank request, address, tag)
      - Corridor, central
@@ -193,7 +193,7 @@ and once for none, and the grant selects between the two at the register. An
 entry can therefore first be nominated in the second cycle after it enters the
 queue. Nominating a new request in its first cycle would put the hazard compare
 and the nomination behind the wire from the far partitions in one cycle, which
-missed by about 105 ps at placement (run record ``ems_place_06``).
+missed by about 105 ps at placement (run record ``ems_place_08``).
 
 Because ``req_ready`` comes from a register, the queue lowers it while it still
 has room for the request that is already on its way.
@@ -262,8 +262,9 @@ The blocked bit of a queue entry is
 registered in cycle g-1 from a compare of its handle with the handles in wi and
 w0 of the write port that owns it (``h[11:10]``), which are the writes in w0 and
 w1 during g, and of its bank with the bank of the write in w0, which is the
-write in w1 during g. A request that enters the queue in g-1 gets its bit from
-the same compare as it enters. A second registered bit, from a bank compare with
+write in w1 during g. A request that enters the queue at the end of g-1 is
+first nominated in g+1, with the bit from the compare of its stored handle in
+g. The compare at the push feeds only the sit-out rule in g. A second registered bit, from a bank compare with
 wi, tells rule 5 whether the bank is free in the next cycle. The blocked bit
 gives the rule that the bank pipeline
 model checks. In cycle g no read is granted to bank b while a write to b is in
@@ -603,7 +604,7 @@ the longest route. The nominee register now takes that cycle, on every port, so
 latency stays equal across ports and no cycle is left for a repeater. The
 crossbar and the request and response routes must close in one cycle each.
 
-The longest stage is the crossbar at edge 5, with up to about 400 um of route.
+The longest stage is the crossbar ending at edge 6, with up to about 400 um of route.
 At SS a buffered route on M5 to M7 costs about 40 to 50 ps per 100 um (our
 estimate from the kit's wire RC and LVT buffer tables). With the select logic and
 the register overheads the stage comes to about 400 ps of the 833 ps period.
@@ -619,7 +620,7 @@ vector register, and the cycle after the vector leaves, about 13 cycles without
 contention. At one notice every two cycles, six or seven entries are busy.
 
 On top of that, the port needs an entry for each word of backlog that its return
-buffer may hold (two), and the longest wait from request to grant holds its
+buffer may hold (three), and the longest wait from request to grant holds its
 entry and all later ones, since vectors leave in notice order. A wait of T
 cycles holds T/2 further entries.
 
@@ -644,11 +645,12 @@ cycles holds T/2 further entries.
 The probe bench measures the wait histogram at full load. With random handles
 the longest wait was 17 to 22 cycles, though waits of 16 cycles or more were
 rare (51 to 306 per million requests), and the entry lifetime came out nearer
-13 cycles, so the estimate above is low. With the final allocation rules, a
+13 cycles, a cycle above the estimate of that time. Those runs came before the
+nominee register added a cycle to every read. With the final allocation rules, a
 depth of 12 still lost return slots for want of entries (10 lost cycles in 24
 probe seeds), and 13 lost none in 24 seeds. The bound therefore rests on the
 probe runs, not on the formula, which with the measured tail of the waits (T of
-17 to 22 cycles) would ask for 18 to 20 entries that the runs never used. The
+17 to 22 cycles) would ask for 18 to 21 entries that the runs never used. The
 specification accepts 8 to 14 and the cell count chooses between the bound and
 14. Both give far fewer cells than the estimate of 20,000, so we take 14, the
 nearest, which also left one entry of margin over the probe's bound.
@@ -889,7 +891,7 @@ value names the run under ``runs/`` that made it.
      - bench ``workload``, ``random_handles``
    * - ``CONTEXT_DEPTH``
      - 12
-     - 14 (bound 13 from the probe)
+     - 14 (bound 13 from the probe before the nominee register, 14 after)
      - ``ems_allocation_01``
    * - ``core_clk`` insertion, partition
      - part of 440 ps flat

@@ -34,8 +34,6 @@ module ems_request_queue (
 
     reg  [3:0]  entry_valid;
     reg  [3:0]  entry_blocked;
-    reg  [3:0]  entry_busy_next;
-    reg  [3:0]  entry_passed;
     reg  [3:0]  entry_sat_out;
     reg  [3:0]  nominee;
     reg  [1:0]  overtaken;
@@ -49,10 +47,9 @@ module ems_request_queue (
     wire [3:0]  oldest;
     wire [3:0]  sit_out;
     wire [3:0]  blocked_next;
-    wire [3:0]  busy_next;
     wire [4:0]  credit_next;
     wire [4:0]  hazard;
-    wire [4:0]  busy_soon;
+    wire [3:0]  busy_soon;
     wire [11:0] compare_handle [0:4];
     wire [3:0]  tag_held [0:3];
 
@@ -140,12 +137,13 @@ module ems_request_queue (
             assign handle_hit = wi_owned[pipe] & (wi_handle_low[pipe * 10 +: 10] == compare_handle[slot][9:0]);
             assign bank_hit = w0_valid[pipe] & (w0_handle[pipe * 10 +: 2] == compare_handle[slot][1:0]);
             assign hazard[slot] = handle_hit | bank_hit;
-            assign busy_soon[slot] = wi_owned[pipe] & (wi_handle_low[pipe * 10 +: 2] == compare_handle[slot][1:0]);
+            if (slot < 4) begin : busy
+                assign busy_soon[slot] = wi_owned[pipe] & (wi_handle_low[pipe * 10 +: 2] == compare_handle[slot][1:0]);
+            end
         end
     endgenerate
 
     assign blocked_next = (push_slot & {4{hazard[4]}}) | (~push_slot & hazard[3:0]);
-    assign busy_next = (push_slot & {4{busy_soon[4]}}) | (~push_slot & busy_soon[3:0]);
 
     // Oldest entry
     generate
@@ -268,8 +266,6 @@ module ems_request_queue (
         if (!rst_n) begin
             entry_valid <= 4'd0;
             entry_blocked <= 4'd0;
-            entry_busy_next <= 4'd0;
-            entry_passed <= 4'd0;
             entry_sat_out <= 4'd0;
             nominee <= 4'd0;
             overtaken <= 2'd0;
@@ -278,8 +274,6 @@ module ems_request_queue (
         end else begin
             entry_valid <= valid_next[granted];
             entry_blocked <= blocked_next;
-            entry_busy_next <= busy_next;
-            entry_passed <= passed_next[granted];
             entry_sat_out <= sat_out_next[granted];
             nominee <= nominee_next[granted];
             overtaken <= overtaken_next[granted];

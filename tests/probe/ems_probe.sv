@@ -12,6 +12,7 @@ module ems_probe;
   localparam longint HISTORY = 16;
   localparam longint TRACE_DEPTH = 24;
   localparam int LATENCY_LIMIT = 8;
+  localparam real VECTOR_GOAL = 2.0;
   // Cycles from a push into the queue to the first cycle in which the queue can nominate it
   localparam int FIRST_NOMINATION = 1;
 
@@ -144,6 +145,13 @@ module ems_probe;
   logic [11:0] tap_queue_handle [PORTS][4];
   logic [3:0]  tap_queue_tag [PORTS][4];
   logic        tap_hold [PORTS];
+  // The queue keeps these only as next-state values, so the probe registers them
+  logic [3:0]  tap_busy_next [PORTS];
+
+  // A pushed request's bank has a write in wi
+  function automatic logic new_busy(logic [11:0] handle, logic [3:0] wi_owned, logic [39:0] wi_handle_low);
+    return wi_owned[handle[11:10]] && (wi_handle_low[10 * handle[11:10] +: 2] == handle[1:0]);
+  endfunction
   logic        tap_has_credit [PORTS];
   logic [4:0]  tap_credit [PORTS];
   logic        tap_granted [PORTS];
@@ -171,7 +179,13 @@ module ems_probe;
   assign tap_beat_tag[K] = dut.u_port``K.u_response.beat_tag; \
   assign tap_queue_valid[K] = dut.queue[K].u_queue.entry_valid; \
   assign tap_queue_blocked[K] = dut.queue[K].u_queue.entry_blocked; \
-  assign tap_queue_passed[K] = dut.queue[K].u_queue.entry_passed; \
+  always @(posedge core_clk) begin \
+    tap_queue_passed[K] <= !dut.core_sync_rst_n || dut.port_granted[K] ? 4'd0 : dut.queue[K].u_queue.sit_out; \
+    tap_busy_next[K] <= !dut.core_sync_rst_n ? 4'd0 \
+        : (dut.queue[K].u_queue.push_slot & {4{new_busy(dut.queue[K].u_queue.req_handle, \
+            dut.queue[K].u_queue.wi_owned, dut.queue[K].u_queue.wi_handle_low)}}) \
+        | (~dut.queue[K].u_queue.push_slot & dut.queue[K].u_queue.busy_soon[3:0]); \
+  end \
   assign tap_queue_nominee[K] = dut.queue[K].u_queue.nominee; \
   assign tap_queue_handle[K][0] = dut.queue[K].u_queue.entry[0].handle; \
   assign tap_queue_handle[K][1] = dut.queue[K].u_queue.entry[1].handle; \
@@ -182,7 +196,7 @@ module ems_probe;
   assign tap_queue_tag[K][2] = dut.queue[K].u_queue.entry[2].tag; \
   assign tap_queue_tag[K][3] = dut.queue[K].u_queue.entry[3].tag; \
   assign tap_hold[K] = ~dut.queue[K].u_queue.critical & dut.queue[K].u_queue.overtaken[1] \
-      & |(dut.queue[K].u_queue.oldest & dut.queue[K].u_queue.entry_blocked & ~dut.queue[K].u_queue.entry_busy_next); \
+      & |(dut.queue[K].u_queue.oldest & dut.queue[K].u_queue.entry_blocked & ~tap_busy_next[K]); \
   assign tap_has_credit[K] = dut.queue[K].u_queue.credit[1] \
       | (dut.queue[K].u_queue.credit[0] & ~dut.queue[K].u_queue.granted_last); \
   assign tap_credit[K] = dut.queue[K].u_queue.credit; \
@@ -851,6 +865,7 @@ module ems_probe;
       if (port_figure > worst) worst = port_figure;
     end
     figure("cycles_per_vector", $sformatf("%0.4f", worst));
+    if (worst > VECTOR_GOAL) fail($sformatf("%0.4f cycles per vector, above %0.1f", worst, VECTOR_GOAL));
 
     for (int c = 0; c < CAUSES; c++) total[c] = 0;
     worst_lost = 0;

@@ -11,7 +11,10 @@ PROBE_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v
 PROBE_SOURCES := tests/probe/ems_probe.sv
 
 # Each run is test:seed
-PROBE_RUNS := isolated:1 in_order:1 random:1 random:2 random:3 hot_bank:1 hot_bank:2 backpressure:1 ring_reset:1
+# Random seeds 15 and 26 each lost one return slot, the first with the earlier request queue and
+# the second with the present one, so both stay in the list.
+PROBE_RUNS := isolated:1 in_order:1 random:1 random:2 random:3 random:15 random:26 hot_bank:1 hot_bank:2 \
+	backpressure:1 ring_reset:1
 
 .PHONY: probe
 

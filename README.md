@@ -82,10 +82,15 @@ Open:
   per-lane report of all eight lanes at both corners, and the sum of the two
   levels' IR drops. `make signoff` runs what exists and fails at the top's
   sign-off.
-- The nominee register took the plan's spare latency cycle, so latency is at
-  its bound (8 cycles) and `CONTEXT_DEPTH` 14, the largest allowed, has no
-  entry of margin left over the probe's runs. One probe seed of 27 lost a
-  return slot to round-robin.
+- The nominee register took the plan's spare latency cycle: a read takes 7
+  cycles to the return register, where the specification counts, and 8 to
+  the partition response register, so no cycle is left for a repeater stage.
+  `CONTEXT_DEPTH` 14, the largest allowed, has no entry of margin left over
+  the probe's runs.
+- Throughput with random handles: probe seed 26 loses one return slot to
+  round-robin and reads 2.0003 cycles per vector (the earlier queue lost one on
+  seed 15 instead); the other seeds from 1 to 45 read 2.0000. `make probe` runs
+  both seeds and fails on them, and the miss stands in `signoff/pending`.
 - `ems` is 2.5 times its cell estimate and over the ceiling in its limits file
   (the synthesis size check allows 1.5 times the ceiling); `ems_port` is about
   half its estimate even at `CONTEXT_DEPTH` 14.
