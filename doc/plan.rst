@@ -527,11 +527,18 @@ flops and FIFO sit at the south edge, the context buffer in the middle, and the
 request, response, configuration and header vector pins at the north edge, with
 the ``core_clk`` pin at the centre of that edge.
 
-The banks go in pairs, the left one in R0 and the right one in MY, with their
-backs together. Each 12 um vertical channel between two pairs then serves two pin
-edges and holds those banks' output registers. Write port p's four banks form a
-2 x 2 block of one pair in each row, with group 0 nearest the west edge, so each
-write data register has its four banks close by.
+The banks go in pairs that face each other across a channel of about 11 um, the
+left one in MY and the right one in R0, and the pairs stand back to back. Write
+port p's four banks form a 2 x 2 block of one pair in each row, with group 0
+nearest the west edge, so all four face one channel, which holds the write port's
+data register and the four banks' output registers.
+
+The first floorplan put each pair back to back instead (left R0, right MY), so
+that the two banks of a write port faced different channels and its 128-bit
+write data had to reach both. A global route of the placed top with that
+floorplan left 15,109 overflow after eight congestion iterations, and 9,277 with
+facing pairs, almost all of the difference on M6 over the banks (run record
+``ems_groute_01``).
 
 The top routes on M1 to M7 and the partitions on M1 to M6. The top crosses a
 partition only vertically on M7, so the top's east-west buses run in the corridor

@@ -68,8 +68,65 @@ congestion report (most nets there are repair buffers' and unnamed):
 - the header vectors of ports 0 to 3, 644 wires, on their way from the
   partitions' north edges to the notch's west edge.
 
-Nothing was changed on the strength of this run alone. Facing the two banks of
-a pair across one channel (MY on the left, R0 on the right) puts each bank
-group's write data and output registers into a single channel. The 64-bit
-crossbar with an output queue at each bank, which the plan keeps as its
-fallback, halves the crossbar's wires.
+Facing the two banks of a pair across one channel (MY on the left, R0 on the
+right) puts each bank group's write data and output registers into a single
+channel. We tried that on the RTL of run ``ems_place_09`` in a build of its own,
+with only the bank placement changed (the channel inside each pair is 10.9 um),
+and routed both placements the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pairs back to back (place 09)
+     - Pairs facing (trial)
+   * - Overflow after 8 iterations
+     - 15,109
+     - 9,277
+   * - M6 overflow
+     - 7,545
+     - 3,833
+   * - M4 overflow
+     - 4,400
+     - 3,132
+   * - Routing demand (gcell edges)
+     - 2,503,876
+     - 2,383,703
+   * - Worst setup slack at placement (ps)
+     - -6.2
+     - 0.0
+   * - Worst hold slack at placement (ps)
+     - +11.9
+     - +9.9
+
+With facing pairs the overflow left is in one place, over the corridor and the
+lower bank row between x = 100 and 150 um, where the return ports and the
+crossbar's ends sit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y \\ x
+     - 50
+     - 100
+     - 150
+   * - 200
+     - 143
+     - 1,445
+     - 72
+   * - 150
+     - 25
+     - 2,769
+     - 389
+   * - 100
+     - 12
+     - 1,804
+     - 1,028
+   * - 50
+     - 0
+     - 448
+     - 434
+
+The floorplan now faces the pairs. The rest needs the crossbar itself to
+shrink or spread: the 64-bit crossbar with an output queue at each bank, which
+the plan keeps as its fallback, halves its wires.

@@ -85,3 +85,8 @@ Placement repair ended with ``RSZ-0062`` (unable to repair all setup
 violations) on that one path. The figures are at placement with ideal core and
 ring clocks; the top has no clock tree and no routing, and the SRAM's model is
 typical-only, so every figure here is an estimate.
+
+Place 10 is the same RTL, less two unused queue registers, with the banks of
+each pair facing one channel (see ``ems_groute_01``). Every endpoint meets
+setup at placement (worst +0.4 ps, a header vector of ``u_port0`` to the notch;
++1.2 ps inside the top), with hold at +9.9 ps, 57,889 cells and 0.4% SLVT.

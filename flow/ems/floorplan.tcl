@@ -95,15 +95,19 @@ for {set lane 1} {$lane < $port_count} {incr lane} {
 }
 
 # Banks
-# Write port p owns banks 4p to 4p+3, which form the 2 x 2 block in pair column p.
-# In each pair the left bank is R0 and the right one MY, so both pin edges face a channel.
+# Write port p owns banks 4p to 4p+3, which form the 2 x 2 block in pair column p. The two
+# banks of a pair face each other across one channel (the left one MY, the right one R0), so
+# a write port's data and its banks' output registers all sit in that channel, and pairs
+# stand back to back. The right bank sits one grid step short of a full channel, so that the
+# snapped pair origins never make it overlap the next pair.
+set facing_offset [expr {(floor(($bank_width + $bank_channel) / $macro_grid) - 1) * $macro_grid}]
 dict for {bank inst} $banks {
     set group [expr {$bank / 4}]
     set slot [expr {$bank % 4}]
     set pair_x [snap [expr {$west_column + $bank_keep_out + $bank_channel + $group * ($pair_width + $bank_channel)}] $macro_grid]
-    set x [expr {$pair_x + ($slot % 2) * $bank_width}]
+    set x [expr {$pair_x + ($slot % 2) * $facing_offset}]
     set y [snap [expr {$field_bottom + ($slot / 2) * ($bank_height + $bank_row_gap)}] $macro_grid]
-    set orientation [expr {$slot % 2 ? "MY" : "R0"}]
+    set orientation [expr {$slot % 2 ? "R0" : "MY"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
