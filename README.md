@@ -24,20 +24,20 @@ every figure that involves it is an estimate.
 |---|---|---|---|
 | `core_clk` at SS, `ems_port` | slack >= 0 | +6.0 ps, routed and extracted, signed off | `ems_port_signoff_01`, d5210bf |
 | Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_signoff_01`, d5210bf |
-| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | -6.2 ps (a header vector of `u_port0` to the notch) | `ems_place_09`, 25d1050 |
-| `core_clk` at SS, `ems` placed, inside the top | slack >= 0 (placement goal: -42 ps) | +0.9 ps | `ems_place_09`, 25d1050 |
-| Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 25d1050 |
-| Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 27 give 2.0000 except seed 26, 2.0003 | bench `random_handles` and probe, 25d1050 |
-| Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 25d1050 |
+| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | +0.4 ps (a header vector of `u_port0` to the notch) | `ems_place_10`, f5b15b1 |
+| `core_clk` at SS, `ems` placed, inside the top | slack >= 0 (placement goal: -42 ps) | +1.2 ps; hold +9.9 ps with ideal clocks | `ems_place_10`, f5b15b1 |
+| Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
+| Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003** (a listed miss) | bench `random_handles` and probe, 724f9b4 |
+| Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
 | Lane clock-to-data spread | <= 60 ps | 58.1 ps at SS, 34.3 ps at FF (`ems_port` alone, extracted, the partition's own report) | `ems_port_signoff_01`, d5210bf |
-| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | `ems_port` signed off at SS, TT and FF (pin timing on both edges); at the top +88 ps at SS on lane 7 at placement; no flat per-lane report yet | `ems_port_signoff_01`, `ems_place_09` |
+| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | `ems_port` signed off at SS, TT and FF (pin timing on both edges); at the top +88 ps at SS on lane 7 at placement (`ems_place_08` record); no flat per-lane report yet | `ems_port_signoff_01` |
 | `rx_clk` insertion | <= 350 ps | 202.0 ps at SS (`ems_port`, extracted) | `ems_port_signoff_01`, d5210bf |
 | `core_clk` insertion, flat | <= 595 ps | not measured; the partition alone 175.7 ps mean at SS | `ems_port_signoff_01` |
 | `core_clk` skew across levels | <= 100 ps | not measured (the top has no clock tree) | none |
 | Port registers from the mean | <= 35 ps (flat) | `ems_port` alone 9.7 ps at SS, 12.9 ps at FF; flat not measured | `ems_port_signoff_01` |
-| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 0.8% (placed) | `ems_port_signoff_01`, `ems_place_09` |
+| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 0.4% (placed) | `ems_port_signoff_01`, `ems_place_10` |
 | Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); top not run | `ems_port_signoff_01` |
-| Cells, `ems` | estimate 19,000, ceiling 38,000 | 48,073 at synthesis, 57,941 placed | `ems_place_09`, 25d1050 |
+| Cells, `ems` | estimate 19,000, ceiling 38,000 | 48,084 at synthesis, 57,889 placed | `ems_place_10`, f5b15b1 |
 | Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
 | Partition outline | 58% at start | 36.2 x 121.0 um, 59.6% placed, 65.8% routed | `ems_port_signoff_01` |
 | Top outline | L, notch 40% W x 50% H | 384.6 x 351.0 um, notch 153.8 x 175.5 um | `ems_floorplan_01` |
@@ -61,7 +61,7 @@ Closed:
   `ems` 100% of lines and 99.4% of branches, 26 of 30 mutants caught (19 of 20
   in control logic); `ems_port` 100% and 98.5%, 27 of 30 mutants.
 - Both levels placed by `make` within the placement goal at SS, the top
-  against the routed partition's views (`ems_place_09`).
+  against the routed partition's views (`ems_place_10`).
 - `ems_port` through scan, clock trees, routing, GDS and its views for each
   corner, signed off.
 - The project's own checks in CI: the floorplan and scan check of the placed
