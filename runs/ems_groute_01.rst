@@ -127,6 +127,12 @@ crossbar's ends sit:
      - 448
      - 434
 
-The floorplan now faces the pairs. The rest needs the crossbar itself to
+The floorplan now faces the pairs. Run ``ems_place_10`` placed the top that
+way from ``make`` (its RTL differs from the trial's only by two unused queue
+registers, which synthesis removed anyway), and the same global route left
+12,630 overflow after eight iterations (M6 5,110, M4 4,670, M2 2,322). The
+placements differ enough between runs that the trial's 9,277 and this 12,630
+bracket what the facing pairs give; both are well below the 15,109 of the
+pairs back to back. The rest needs the crossbar itself to
 shrink or spread: the 64-bit crossbar with an output queue at each bank, which
 the plan keeps as its fallback, halves its wires.

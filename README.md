@@ -71,12 +71,12 @@ Closed:
   top's 40 chains at placement (15 minutes, outside CI).
 
 Open:
-- The top's routing. A global route of the placed top leaves about 16,900
-  overflow after eight congestion iterations, almost all on horizontal layers
-  over the lower bank row and the corridor between x = 100 and 200 um, where
-  the 128-bit crossbar, the write data of each bank group (whose banks face
-  two channels) and the header vectors of ports 0 to 3 cross
-  (`ems_groute_01`).
+- The top's routing. A global route of the placed top (`ems_place_10`) leaves
+  12,630 overflow after eight congestion iterations, almost all on horizontal
+  layers over the corridor and the lower bank row between x = 100 and 150 um,
+  where the 128-bit crossbar converges on the return ports. Facing the banks
+  of each pair across one channel brought it down from about 15,100; the
+  plan's 64-bit crossbar is the next step (`ems_groute_01`).
 - The top's clock tree, routing, final views and whole sign-off; flat timing
   across the levels, the flat insertion, skew and port-register spread, the
   per-lane report of all eight lanes at both corners, and the sum of the two
