@@ -1,4 +1,4 @@
-# ems: synthesis through global placement and its checks.
+# ems: synthesis through routing and its checks.
 # Included by the top Makefile, which sets BUILD, PYTHON and SIGNOFF.
 
 BUILD ?= build
@@ -17,15 +17,24 @@ EMS_RTL := $(filter-out rtl/ems_port.v,$(shell $(PYTHON) -c 'import json; print(
 EMS_BLACK_BOXES := $(BUILD)/ems_port/ems_port_SS.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 EMS_COMMON := flow/common.tcl flow/ems/settings.tcl
+EMS_LATE := $(EMS_COMMON) flow/ems/corners.tcl flow/ems_port/corners.tcl flow/ems/reports.tcl
 EMS_SDC := constraints/ems_func.sdc
 
-.PHONY: ems-synth ems-floorplan ems-scan ems-pdn ems-place ems-check ems-early ems-always
+# From the clock tree on, both corners' views, and the routed partition's own clock insertion,
+# to which the top's registers are balanced
+EMS_VIEWS := $(EMS_ABSTRACT) $(BUILD)/ems_port/ems_port_FF.lib
+EMS_PORT_CLOCK := $(BUILD)/ems_port/reports/final_clock.txt
+
+.PHONY: ems-synth ems-floorplan ems-scan ems-pdn ems-place ems-cts ems-route ems-final ems-check ems-early ems-always
 
 ems-synth: $(EMS_DIR)/synth.v
 ems-floorplan: $(EMS_DIR)/floorplan.odb
 ems-scan: $(EMS_DIR)/scan.odb
 ems-pdn: $(EMS_DIR)/pdn.odb
 ems-place: $(EMS_DIR)/place.odb
+ems-cts: $(EMS_DIR)/cts.odb
+ems-route: $(EMS_DIR)/route.odb
+ems-final: $(EMS_DIR)/final.odb
 
 early: ems-early
 check-floorplan: ems-check
@@ -65,6 +74,20 @@ $(EMS_STAMPS)/place: $(EMS_DIR)/pdn.odb $(EMS_ABSTRACT) flow/ems/place.tcl flow/
 		$(EMS_COMMON) $(EMS_SDC) ems-always
 	$(ems_stamp)
 
+$(EMS_STAMPS)/cts: $(EMS_DIR)/place.odb $(EMS_VIEWS) $(EMS_PORT_CLOCK) flow/ems/cts.tcl $(EMS_LATE) $(EMS_SDC) ems-always
+	$(ems_stamp)
+
+$(EMS_STAMPS)/route: $(EMS_DIR)/cts.odb $(EMS_VIEWS) flow/ems/route.tcl $(EMS_LATE) $(EMS_SDC) ems-always
+	$(ems_stamp)
+
+# The partition's GDS goes into the top's.
+$(EMS_STAMPS)/final: $(EMS_DIR)/route.odb $(EMS_VIEWS) $(BUILD)/ems_port/final.gds flow/ems/final.tcl $(EMS_LATE) \
+		$(EMS_SDC) ems-always
+	$(ems_stamp)
+
+# The partition's final stage writes its clock report.
+$(EMS_PORT_CLOCK): $(BUILD)/ems_port/final.odb
+
 # Stages
 $(EMS_DIR)/synth.v: $(EMS_STAMPS)/synth
 	@test -n "$(EMS_RTL)" || { echo "designs/ems.json names no RTL files"; exit 1; }
@@ -84,6 +107,21 @@ $(EMS_DIR)/pdn.odb: $(EMS_STAMPS)/pdn
 $(EMS_DIR)/place.odb: $(EMS_STAMPS)/place
 	$(call ems_openroad,flow/ems/place.tcl,place)
 	@cat $(EMS_DIR)/reports/place_metrics.txt
+
+$(EMS_DIR)/cts.odb: $(EMS_STAMPS)/cts
+	$(call ems_openroad,flow/ems/cts.tcl,cts)
+	@cat $(EMS_DIR)/reports/cts_clock.txt $(EMS_DIR)/reports/cts_metrics.txt
+
+# Overflow left by global routing stops the stage before detailed routing, with route_overflow.txt.
+$(EMS_DIR)/route.odb: $(EMS_STAMPS)/route
+	$(call ems_openroad,flow/ems/route.tcl,route)
+	@cat $(EMS_DIR)/reports/route_overflow.txt $(EMS_DIR)/reports/groute_metrics.txt
+
+# The final stage writes the database, DEF, netlist, SPEF, GDS and the layout picture together.
+$(EMS_DIR)/final.odb $(EMS_DIR)/final.def $(EMS_DIR)/final.v $(EMS_DIR)/final.spef \
+		$(EMS_DIR)/final.gds &: $(EMS_STAMPS)/final
+	$(call ems_openroad,flow/ems/final.tcl,final)
+	@cat $(EMS_DIR)/reports/final_clock.txt $(EMS_DIR)/reports/final_metrics.txt
 
 # Checks
 ems-check: $(EMS_DIR)/place.odb

@@ -20,9 +20,10 @@ step make ems_port-final ems_port-abstract
 step signoff run signoff/ems_port.toml --out "$BUILD/signoff/ems_port"
 step make scan-shift SCAN_LEVEL=ems_port SCAN_ODB="$BUILD/ems_port/final.odb"
 
-# Top
+# Top, through its clock tree and routing to GDS
 step make ems-place
 step make ems-check
+step make ems-final
 step make scan-shift SCAN_LEVEL=ems SCAN_ODB="$BUILD/ems/place.odb" SCAN_PARTITION_STAGE=final
 step signoff run signoff/ems.toml --out "$BUILD/signoff/ems"
 

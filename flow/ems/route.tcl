@@ -1,0 +1,81 @@
+# ems routing on M2 to M7: global route, repair on its parasitics, detailed route
+source flow/common.tcl
+source flow/ems/settings.tcl
+source flow/ems/reports.tcl
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set reports $build_dir/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+read_db $build_dir/cts.odb
+source flow/ems/corners.tcl
+set_dont_use $placement_dont_use
+set_layers $top_routing_layer
+set_wire_rc -clock -layer M5
+
+# Port budgets follow the tree, so the constraints are read again once parasitics exist.
+read_constraints constraints/ems_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/ems_func.sdc
+
+# Global route
+# The router stops with an error on any overflow that its congestion iterations leave. The
+# overflow is then written out by layer and by area, and the stage stops before detailed routing.
+# An iteration takes one to two minutes on the top, so the stage allows 20 of them.
+file delete -force $reports/route_congestion.rpt
+utl::teeStringBegin
+set failed [catch {global_route -congestion_iterations 20 -congestion_report_file $reports/route_congestion.rpt -verbose} message]
+set log [utl::teeStringEnd]
+write_overflow $reports/route_overflow.txt $log $reports/route_congestion.rpt
+if {$failed} {
+    write_db $build_dir/route_congested.odb
+    error "global routing left overflow, see $reports/route_overflow.txt: $message"
+}
+estimate_parasitics -global_routing
+write_metrics $reports/groute_metrics_before_repair.txt
+
+# Repair on global-route parasitics
+# The scan controls are freed for the electrical repair, as at placement.
+set setup_margin 10
+set hold_margin 10
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/groute_setup_$corner.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack -digits 1 > $reports/groute_hold_$corner.txt
+}
+write_clock_report $reports/groute_clock.txt [top_port_registers]
+write_metrics $reports/groute_metrics.txt
+
+# Antennas
+# The kit's technology LEF has no antenna rules and its library no diode, so the check only
+# guards against a change of kit.
+if {[check_antennas -report_file $reports/groute_antennas.txt]} {
+    error "antenna violations after global routing, see $reports/groute_antennas.txt"
+}
+
+# Detailed route
+file delete -force $reports/route_drc.rpt
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/route_drc.rpt]]]
+}
+if {$violations} {
+    write_db $build_dir/route_violations.odb
+    error "$violations routing violations remain, see $reports/route_drc.rpt"
+}
+if {[check_antennas -report_file $reports/route_antennas.txt]} {
+    error "antenna violations after detailed routing, see $reports/route_antennas.txt"
+}
+write_db $build_dir/route.odb

@@ -1,0 +1,94 @@
+ems: first clock tree of the top, and its global route (cts 01, route 01)
+=========================================================================
+
+The top's clock tree stage (``flow/ems/cts.tcl``) ran once, on the placed
+database of run ``ems_place_07`` (the banks still back to back, the queue
+before its later first nomination), in a build folder of its own, with the
+routed partition's views for SS and FF. It has not run from ``make`` on the
+present placement.
+
+How the tree is built:
+
+- The scan clock mux stays where the floorplan put it, beside the
+  ``core_clk`` pin. The tree builder had moved it 134 um away, which cost the
+  input alone 180 ps. It drives one BUFx16f, and long wires get repeaters.
+- The 107 synthesized clock gates are cloned as in the partition, into 903
+  gates of at most 20 registers each.
+- The 16 SRAM clock pins are lifted before the tree is built and hung on the
+  nearest register leaf after.
+- The eight partition clock pins get a symmetric tree of their own and arrive
+  within 1.5 ps of each other.
+- The register tree and the gates' tree are each delayed at their root by a
+  buffer chain, chosen so that the top's registers arrive with the partition
+  pins plus the partition's own mean insertion (175.7 ps at SS, 97.4 ps at FF).
+  Early leaves get a delay buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS before repair
+     - SS after repair
+     - FF after repair
+     - Limit
+   * - Top registers, min / mean / max
+     - 425.6 / 451.7 / 514.8
+     - 424.2 / 450.4 / 515.7
+     - 272.9 / 292.8 / 338.1
+     -
+   * - Partition pins
+     - 272.4 to 273.9
+     - 272.2 to 272.8
+     - 179.6 to 180.1
+     -
+   * - Flat mean
+     - 449.7
+     - 448.9
+     - 281.6
+     -
+   * - Flat insertion, worst
+     - 514.8
+     - 515.7
+     - 338.1
+     - 595
+   * - Skew across both levels
+     - 93.4
+     - 94.5
+     - 77.0
+     - 100
+   * - Port registers, farthest from the flat mean
+     - +46.3
+     - **+44.6**
+     - **+47.1**
+     - 35
+   * - Setup WNS
+     - -159.6
+     - **-40.2**
+     - +133.7
+     -
+   * - Hold WNS
+     - -103.6
+     - +10.6
+     - **-1.5**
+     -
+
+These are the tree stage's own figures, from the partition's reported
+insertion and the top's placement parasitics, not a flat analysis. Three
+misses remain. The latest port registers are the write ports' input registers
+in the west column (``write_path[3].u_write_port.wi_context``), on late
+leaves that nothing shortens. The worst setup path runs from
+``u_port6/req_handle`` into the allocation cycle, which the later first
+nomination of the present RTL removes. Hold repair added 9,082 buffers, mostly
+on SRAM inputs and the ``wr_context`` inputs, and took cells from 60,560 to
+69,815 and SLVT from 1.1% to 2.8%; the chains were not reordered by leaf as
+the partition's are.
+
+The route stage then stopped on global-route overflow, as it is written to::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+With five congestion iterations, 22,959 overflow remained (M6 9,952, M2
+6,541, M4 4,850), over the middle of the bank field and the top of partitions
+2 to 4. The stage allows 20 iterations now, since each takes one to two minutes
+on the top. The final stage (``flow/ems/final.tcl``) is written but has not
+run.
