@@ -19,6 +19,7 @@ all: ems_port-place ems-place
 
 -include flow/ems_port.mk
 -include flow/ems.mk
+-include flow/flat.mk
 -include tests/probe/probe.mk
 -include tests/fourstate/fourstate.mk
 -include tests/scan/scan.mk
