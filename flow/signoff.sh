@@ -24,6 +24,7 @@ step make scan-shift SCAN_LEVEL=ems_port SCAN_ODB="$BUILD/ems_port/final.odb"
 step make ems-place
 step make ems-check
 step make ems-final
+step make flat-timing
 step make scan-shift SCAN_LEVEL=ems SCAN_ODB="$BUILD/ems/place.odb" SCAN_PARTITION_STAGE=final
 step signoff run signoff/ems.toml --out "$BUILD/signoff/ems"
 

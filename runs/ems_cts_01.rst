@@ -92,3 +92,52 @@ With five congestion iterations, 22,959 overflow remained (M6 9,952, M2
 2 to 4. The stage allows 20 iterations now, since each takes one to two minutes
 on the top. The final stage (``flow/ems/final.tcl``) is written but has not
 run.
+
+Tree 02: from ``make``, on the present placement
+------------------------------------------------
+
+``make ems-cts`` then ran the same script on the database of run
+``ems_place_10`` (facing bank pairs, the queue's later first nomination),
+commit 0ccd3a8, in about 55 minutes on 4 threads, most of it in repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS before repair
+     - SS after repair
+     - FF after repair
+     - Limit
+   * - Flat insertion, worst
+     - 510.7
+     - 509.8
+     - 339.3
+     - 595
+   * - Skew across both levels
+     - 88.8
+     - 88.1
+     - 77.9
+     - 100
+   * - Port registers, farthest from the flat mean
+     - +46.6
+     - **+46.0**
+     - **+52.6**
+     - 35
+   * - Setup WNS
+     - -99.9
+     - **-24.8**
+     - +145.0
+     -
+   * - Hold WNS
+     - -89.5
+     - +11.3
+     - +2.9
+     -
+
+Repair inserted 7,588 hold buffers and left one setup endpoint
+(``RSZ-0062``); cells went from 60,198 to 67,869 and SLVT to 1.8%. The port
+registers farthest from the mean are now the return registers of port 5
+(``return_path[5].u_return.rsp_valid``). As in tree 01, these figures take the
+partition's registers at its pin arrival plus its own mean insertion. The flat
+check (run record ``ems_flat_01``) found the partition's registers about 27 ps
+earlier than that, so the balance target itself needs correcting.

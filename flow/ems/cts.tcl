@@ -323,7 +323,8 @@ proc delay_chain {branch count {pin A}} {
     for {set index 1} {$index <= $count} {incr index} {
         set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "[$branch getName]_delay$index"]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create [ord::get_db_block] "[$branch getName]_delay$index"]
+        # The net must not share its buffer's name, or a SPEF reader takes its nodes for the buffer's pins.
+        set net [odb::dbNet_create [ord::get_db_block] "[$branch getName]_delay${index}_clk"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         $buffer setLocation $x $y

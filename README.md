@@ -30,11 +30,11 @@ every figure that involves it is an estimate.
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003** (a listed miss) | bench `random_handles` and probe, 724f9b4 |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
 | Lane clock-to-data spread | <= 60 ps | 58.1 ps at SS, 34.3 ps at FF (`ems_port` alone, extracted, the partition's own report) | `ems_port_signoff_01`, d5210bf |
-| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | `ems_port` signed off at SS, TT and FF (pin timing on both edges); at the top +88 ps at SS on lane 7 at placement (`ems_place_08` record); no flat per-lane report yet | `ems_port_signoff_01` |
+| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass flat at SS and FF: setup +63.4 ps worst (SS, falling edge), hold +233 ps worst; spread 58.2 ps SS, 38.2 ps FF (estimate for the top's part) | `ems_flat_01`, 0ccd3a8 |
 | `rx_clk` insertion | <= 350 ps | 202.0 ps at SS (`ems_port`, extracted) | `ems_port_signoff_01`, d5210bf |
-| `core_clk` insertion, flat | <= 595 ps | not measured; the partition alone 175.7 ps mean at SS | `ems_port_signoff_01` |
-| `core_clk` skew across levels | <= 100 ps | not measured (the top has no clock tree) | none |
-| Port registers from the mean | <= 35 ps (flat) | `ems_port` alone 9.7 ps at SS, 12.9 ps at FF; flat not measured | `ems_port_signoff_01` |
+| `core_clk` insertion, flat | <= 595 ps | 515.7 ps at SS, 338.1 ps at FF (estimate: top tree on the place 07 database, placement parasitics) | `ems_flat_01`, 0ccd3a8 |
+| `core_clk` skew across levels | <= 100 ps | **121.0 ps** at SS, 84.1 ps at FF (same estimate) | `ems_flat_01`, 0ccd3a8 |
+| Port registers from the mean | <= 35 ps (flat) | **+63.8 ps** at SS, **+51.1 ps** at FF flat (same estimate); `ems_port` alone 9.7 and 12.9 ps | `ems_flat_01`, `ems_port_signoff_01` |
 | SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 0.4% (placed) | `ems_port_signoff_01`, `ems_place_10` |
 | Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); top not run | `ems_port_signoff_01` |
 | Cells, `ems` | estimate 19,000, ceiling 38,000 | 48,084 at synthesis, 57,889 placed | `ems_place_10`, f5b15b1 |
@@ -77,11 +77,17 @@ Open:
   where the 128-bit crossbar converges on the return ports. Facing the banks
   of each pair across one channel brought it down from about 15,100; the
   plan's 64-bit crossbar is the next step (`ems_groute_01`).
-- The top's clock tree, routing, final views and whole sign-off; flat timing
-  across the levels, the flat insertion, skew and port-register spread, the
-  per-lane report of all eight lanes at both corners, and the sum of the two
+- The top's clock tree is a first cut (`ems_cts_01`). From `make` on the
+  present placement it misses setup by 24.8 ps at SS and holds the port
+  registers only within 46 to 53 ps of the mean (limit 35). Flat timing
+  (`make flat-timing`, `ems_flat_01`, on an older tree with estimated top
+  parasitics) shows why: the tree aims the top's registers at the partition
+  pin arrival plus the partition's own insertion, but flat the partition's
+  registers arrive about 27 ps earlier, so skew reads 121 ps at SS. The
+  figures are in `signoff/pending`.
+- The top's routing, final views and whole sign-off, and the sum of the two
   levels' IR drops. `make signoff` runs what exists and fails at the top's
-  sign-off.
+  routing and sign-off.
 - The nominee register took the plan's spare latency cycle: a read takes 7
   cycles to the return register, where the specification counts, and 8 to
   the partition response register, so no cycle is left for a repeater stage.
@@ -126,6 +132,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur`
 | `make probe` | The probe bench: request-to-grant waits, read latency, lost return slots |
 | `make fourstate` | Four-state simulation of the top's RTL after reset |
 | `make scan-shift` | Scan shift simulation of a placed level's chains (`SCAN_LEVEL`, `SCAN_ODB`) |
+| `make flat-timing` | Both levels timed flat at SS and FF: insertion, skew, port-register spread, the per-lane capture report of all eight lanes, worst slack per clock (`FLAT_TOP_NETLIST`, `FLAT_TOP_SPEF` until the top is routed) |
 
 Build results go to `build/`. Stages are redone when the content of their
 inputs changes.
