@@ -46,9 +46,9 @@ every figure that involves it is an estimate.
 
 `ems_port` is signed off: the whole `signoff run` gave SIGNOFF PASS on its
 routed database (run `ems_port_signoff_01`, commit d5210bf; the partition's RTL
-and scripts have not changed since). The top is placed but has no clock tree
-or routing, and `signoff run` has not been run whole on it, so the design as a
-whole is not signed off.
+and scripts have not changed since). The top is placed and has a first clock
+tree, but it does not route yet, and `signoff run` has not been run whole on
+it, so the design as a whole is not signed off.
 
 Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes,
