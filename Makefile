@@ -23,6 +23,7 @@ all: ems_port-place ems-place
 -include tests/probe/probe.mk
 -include tests/fourstate/fourstate.mk
 -include tests/scan/scan.mk
+-include tests/ir/ir.mk
 
 model:
 	$(MAKE) -C model/murphi all

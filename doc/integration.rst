@@ -2,9 +2,8 @@ Rugao-EMS integration notes
 ===========================
 
 Rugao-EMS is placed once in each egress slice as a hard block with an L-shaped
-outline of about 385 x 360 um (estimate until the first floorplan). The egress
-pipeline that takes the header vectors sits in the notch at the north-east
-corner, about 154 x 180 um, which the block leaves free of cells, routes and
+outline of 384.6 x 383.1 um. The egress pipeline that takes the header vectors
+sits in the notch at the north-east corner, 153.8 x 191.4 um, which the block leaves free of cells, routes and
 power. Ports, registers, ring frames and resets are specified in *Rugao-EMS
 interface*. These notes cover what the chip must provide and respect around the
 block.
@@ -22,11 +21,11 @@ horizontal ones. Buses run from bit 0 upward in that direction.
      - Stretch
      - Pins in order
    * - West
-     - At the height of the corridor, about y = 134 to 164 um
+     - At the height of the corridor, about y = 126 to 174 um
      - ``core_rst_n``, ``core_clk``, ``scan_clk``, ``scan_mode``, ``scan_en``,
        ``scan_in[39:0]``, ``scan_out[39:0]``
    * - West
-     - Beside the bank field, about y = 164 to 356 um
+     - Beside the bank field, about y = 176 to 382 um
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
        ``ring_out_valid``, ``ring_out_data``, then write ports 0, 1, 2 and 3,
        each as ``wr_validP``, ``wr_handleP``, ``wr_contextP``
@@ -35,17 +34,17 @@ horizontal ones. Buses run from bit 0 upward in that direction.
      - ``rx_rst_nK``, ``rx_dataK[15:0]``, ``rx_validK``, ``rx_clkK``,
        ``rx_dataK[31:16]``, ``rel_validK``, ``rel_handleK``
    * - Notch, west edge
-     - x = 231 um, y = 180 to 360 um
-     - Header vector ports 3, 2, 1 and 0, each as ``hv_validK``, ``hv_readyK``,
+     - x = 230.8 um, y = 192 to 383 um
+     - Header vector ports 0, 1, 2 and 3, each as ``hv_validK``, ``hv_readyK``,
        ``hv_dataK``
    * - Notch, south edge
-     - y = 180 um, x = 231 to 385 um
+     - y = 191.7 um, x = 231 to 385 um
      - Header vector ports 4, 5, 6 and 7, each as ``hv_validK``, ``hv_readyK``,
        ``hv_dataK``
 
-Port 0's header vector is the northmost on the notch's west edge because its
-route climbs highest over the bank field, so the four western routes nest
-without crossing. The lane pins sit 4 um below their partition, and each lane's
+Port 0's header vector is the southmost on the notch's west edge because its
+partition is the farthest from the notch, which keeps its ``hv_ready`` wire
+short enough for the 290 ps budget. The lane pins sit 4 um below their partition, and each lane's
 clock sits among its data pins. Pins on the west and notch west edges use M4
 and M6, and those on the south and notch south edges use M5 and M7.
 

@@ -230,6 +230,11 @@ a two-word output queue at each bank with a 64-bit crossbar is the fallback.
 Port credits alone would not protect that queue, since one bank can be granted
 to four ports in four consecutive cycles, so the fallback also limits each bank
 to one read every two cycles or gives each bank two credits of its own.
+We tried the simpler form, one read every two cycles at each bank with the
+words sent as two beats on a 64-bit crossbar. It cost 2.5% of the return slots
+with random handles (2.04 to 2.05 cycles per vector in the probe bench), and it
+still left 4,669 overflow on the first outline, so the 128-bit crossbar stays
+and the outline gives it room (run record ``ems_groute_02``).
 
 After both beats have arrived, the partition checks and corrects the word in one
 stage and writes the context with its error flags into the entry. The handle is
@@ -498,7 +503,7 @@ it, for at most 35% of the cells at each level.
 Floorplan
 ---------
 
-The outline is an L of about 385 x 360 um with a notch of about 154 x 180 um at
+The outline is an L of about 385 x 383 um with a notch of about 154 x 191 um at
 its north-east corner, where the egress pipeline sits. The notch is blocked for
 placement, routing and power. The sizes are derived under Die outline.
 
@@ -512,11 +517,11 @@ placement, routing and power. The sizes are derived under Die outline.
      - 8 x (38 x 130), 10 um channels, 4 um from the south edge
      - ``u_port0`` (west) to ``u_port7`` (east)
    * - Corridor
-     - full width x 30, above the partitions
+     - full width x 50, above the partitions
      - Request and return buses, request queues, allocator, bank command
        registers, return buffers and registers, core clock trunk
    * - Bank field
-     - 196 x 192, north-west arm, from the corridor up
+     - 196 x 204, north-west arm, from the corridor up
      - 16 banks in 2 rows of 8, output registers in the channels
    * - West column
      - 30 wide, between the west edge and the bank field
@@ -713,17 +718,26 @@ Die outline
 The west arm sets the width. It holds the west column (30 um), the bank field
 and about 5 um of margin to the notch. The bank field is 8 banks of 16.72 um and
 5 channels of 12 um, about 194 um, which is 196 um with halos, and two rows of
-84 um with 24 um between and around them, 192 um. The arm is then 231 um wide,
+84 um with 24 um between them and 6 um below and above, 204 um. The arm is then 231 um wide,
 and since the notch takes 40% of the width, W = 231 / 0.6 = 385 um.
 
 The partition row must fit that width. Eight partitions of 38 um and seven
 channels of 10 um take 374 um, which leaves about 5.5 um at each end.
 
-The height adds the partition row's 4 um offset, the partitions (130 um), the
-corridor (30 um), the bank field (192 um) and 4 um at the top, so H = 360 um.
-The notch then measures 154 x 180 um, 40% of the width and half the height, as
-the specification asks. The block covers 385 x 360 - 154 x 180 = 110,880 um\
+The height adds the partition row's 4 um offset, the partitions (121 um), the
+corridor (50 um), the bank field (204 um) and 4 um at the top, so H = 383 um.
+The notch then measures 154 x 191 um, 40% of the width and half the height, as
+the specification asks. The block covers 385 x 383 - 154 x 191 = 118,040 um\
 :sup:`2`.
+
+The corridor and the gap between the bank rows are set by routing, not by cell
+area. With a corridor of 30 um and a gap of 12 um, global routing of the placed
+top left 12,630 overflow, nearly all of it on the horizontal layers where the
+crossbar's 16 words of 132 bits converge on the return ports. Raising them to
+50 and 24 um gives the crossbar about 1,900 more horizontal tracks and brought
+the overflow down to a few hundred after eight congestion iterations (run record
+``ems_groute_02``), while a 64-bit crossbar on the old outline still left
+4,669.
 
 The top's cells fit with room to spare. About 10,000 flops (3,650 um\
 :sup:`2`) and 15,000 other cells (about 1,280 um\ :sup:`2`) go into the corridor,

@@ -20,12 +20,13 @@ EMS_COMMON := flow/common.tcl flow/ems/settings.tcl
 EMS_LATE := $(EMS_COMMON) flow/ems/corners.tcl flow/ems_port/corners.tcl flow/ems/reports.tcl
 EMS_SDC := constraints/ems_func.sdc
 
-# From the clock tree on, both corners' views, and the routed partition's own clock insertion,
-# to which the top's registers are balanced
+# From the clock tree on, both corners' views, and the routed partition's clock insertion from its
+# pin, to which the top's registers are balanced
 EMS_VIEWS := $(EMS_ABSTRACT) $(BUILD)/ems_port/ems_port_FF.lib
-EMS_PORT_CLOCK := $(BUILD)/ems_port/reports/final_clock.txt
+EMS_PORT_CLOCK := $(EMS_DIR)/reports/port_clock.txt
+STA ?= sta
 
-.PHONY: ems-synth ems-floorplan ems-scan ems-pdn ems-place ems-cts ems-route ems-final ems-check ems-early ems-always
+.PHONY: ems-synth ems-floorplan ems-scan ems-pdn ems-place ems-cts ems-route ems-final ems-check ems-early ems-bumps ems-always
 
 ems-synth: $(EMS_DIR)/synth.v
 ems-floorplan: $(EMS_DIR)/floorplan.odb
@@ -85,8 +86,12 @@ $(EMS_STAMPS)/final: $(EMS_DIR)/route.odb $(EMS_VIEWS) $(BUILD)/ems_port/final.g
 		$(EMS_SDC) ems-always
 	$(ems_stamp)
 
-# The partition's final stage writes its clock report.
-$(EMS_PORT_CLOCK): $(BUILD)/ems_port/final.odb
+# The partition's insertion is measured on its routed netlist and parasitics, as flat timing reads them.
+$(EMS_PORT_CLOCK): $(BUILD)/ems_port/final.v $(BUILD)/ems_port/final.spef flow/ems/port_clock.tcl \
+		flow/ems_port/reports.tcl flow/ems_port/settings.tcl $(EMS_COMMON) constraints/ems_port_func.sdc
+	@mkdir -p $(EMS_LOGS)
+	BUILD_DIR=$(EMS_DIR) $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/ems/port_clock.tcl > $(EMS_LOGS)/port_clock.log 2>&1 \
+	    || { tail -25 $(EMS_LOGS)/port_clock.log; exit 1; }
 
 # Stages
 $(EMS_DIR)/synth.v: $(EMS_STAMPS)/synth
@@ -122,6 +127,15 @@ $(EMS_DIR)/final.odb $(EMS_DIR)/final.def $(EMS_DIR)/final.v $(EMS_DIR)/final.sp
 		$(EMS_DIR)/final.gds &: $(EMS_STAMPS)/final
 	$(call ems_openroad,flow/ems/final.tcl,final)
 	@cat $(EMS_DIR)/reports/final_clock.txt $(EMS_DIR)/reports/final_metrics.txt
+
+# Bump sites for the sign-off drop analysis come from the power grid. The committed list must be
+# what the present grid gives, or the top's drop would be judged at stale feed points.
+ems-bumps: $(EMS_DIR)/pdn.odb flow/ems/bumps.tcl $(EMS_COMMON)
+	@mkdir -p $(EMS_LOGS)
+	BUILD_DIR=$(EMS_DIR) BUMPS_TOML=$(EMS_DIR)/ems_power.toml $(OPENROAD) -no_init -exit flow/ems/bumps.tcl \
+	    > $(EMS_LOGS)/bumps.log 2>&1 || { tail -25 $(EMS_LOGS)/bumps.log; exit 1; }
+	@cmp -s $(EMS_DIR)/ems_power.toml signoff/ems_power.toml \
+	    || { echo "signoff/ems_power.toml differs from the grid's bump sites in $(EMS_DIR)/ems_power.toml"; exit 1; }
 
 # Checks
 ems-check: $(EMS_DIR)/place.odb

@@ -26,7 +26,9 @@ step make ems-check
 step make ems-final
 step make flat-timing
 step make scan-shift SCAN_LEVEL=ems SCAN_ODB="$BUILD/ems/place.odb" SCAN_PARTITION_STAGE=final
+step make ems-bumps
 step signoff run signoff/ems.toml --out "$BUILD/signoff/ems"
+step make ir-sum
 
 # Function
 step make fourstate

@@ -1,4 +1,4 @@
-include = "signoff/ems.limits.toml"
+include = ["signoff/ems.limits.toml", "signoff/ems_power.toml"]
 design = "designs/ems.json"
 patience = 4
 

@@ -264,10 +264,10 @@ foreach iterm $bank_clocks {
 puts "bank clocks: [llength $bank_clocks] pins on leaves of [llength $leaves]"
 
 # Branch balance
-# The partitions' registers sit the partition's own insertion behind its clock pin, and the top's
-# registers must arrive with them. The register tree and the gates' tree are each delayed at
-# their root by a chain of buffers, whose length is chosen to come nearest at both corners. A
-# trial chain of three gives each buffer's delay at both corners.
+# The partitions' registers sit the routed partition's insertion from its pin behind their clock
+# pins, and the top's registers must arrive with them. The register tree and the gates' tree are
+# each delayed at their root by a chain of buffers, whose length is chosen to come nearest at both
+# corners. A trial chain of three gives each buffer's delay at both corners.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set port_clock [read_port_clock $port_clock_report]
@@ -379,31 +379,67 @@ dict for {branch corners} $means {
     set buffer_step [dict get $steps SS]
 }
 
+# Leaf drivers and the mean SS latency (ps) of the registers on each
+proc leaf_means {branches} {
+    estimate_parasitics -placement
+    set values {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {ems_port fakeram_256x128}] core_clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![dict exists $branches [branch_of [$driver getInst] $branches]]} {
+            continue
+        }
+        dict lappend values [$driver getInst] [expr {[dict get $corners SS] * 1e12}]
+    }
+    return [dict map {leaf latencies} $values {expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}}]
+}
+
+proc leaf_input {leaf} {
+    return [$leaf findITerm [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+}
+
+# Late leaves
+# Nothing above shortens a leaf, and the latest ones include top port registers (the write ports'
+# input registers, the return registers). A leaf driver whose registers sit more than leaf_tolerance
+# (ps, at SS) behind the partitions' registers moves up to the input of the buffer that drives it,
+# and the early leaves below then take back what it gains beyond the target. Leaves moved twice,
+# or picked by their latest register or at FF as well, made the late tail worse (up to 124 ps past
+# the flat mean), so each late leaf moves once, picked by its mean at SS.
+set leaf_tolerance 20.0
+set moved 0
+set late_leaves 0
+dict for {leaf mean} [leaf_means $register_branches] {
+    if {$mean - [dict get $targets SS] <= $leaf_tolerance} {
+        continue
+    }
+    incr late_leaves
+    set input [leaf_input $leaf]
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    set siblings [llength [lsearch -all -inline -not [lmap iterm [[$input getNet] getITerms] {$iterm isInputSignal}] 0]]
+    if {![string match BUF* [[$parent getMaster] getName]] || [dict exists $register_branches $parent] || $siblings < 2} {
+        continue
+    }
+    set upper [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    incr moved
+}
+puts "late leaves: $moved of $late_leaves moved up a level"
+
 # Early leaves
 # Gate copies with one or two registers, and leaves that hang higher in the tree than the rest,
 # run up to 70 ps ahead of the others. A leaf driver whose registers sit more than leaf_tolerance
-# (ps, at SS) ahead of the partitions' registers gets delay buffers in front of it.
-set leaf_tolerance 20.0
-estimate_parasitics -placement
-set leaf_sums {}
-dict for {pin corners} [dict get [::clock_arrival::latencies {ems_port fakeram_256x128}] core_clk] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![dict exists $register_branches [branch_of [$driver getInst] $register_branches]]} {
-        continue
-    }
-    dict lappend leaf_sums [$driver getInst] [expr {[dict get $corners SS] * 1e12}]
-}
+# ahead of the partitions' registers gets delay buffers in front of it.
 set delayed 0
-dict for {leaf values} $leaf_sums {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set leaf_latencies [leaf_means $register_branches]
+dict for {leaf mean} $leaf_latencies {
     set count [expr {int(round(([dict get $targets SS] - $mean) / $buffer_step))}]
     if {[dict get $targets SS] - $mean > $leaf_tolerance && $count > 0} {
-        delay_chain $leaf $count [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        delay_chain $leaf $count [[[leaf_input $leaf] getMTerm] getName]
         incr delayed
     }
 }
-puts "early leaves: $delayed of [dict size $leaf_sums] delayed"
+puts "early leaves: $delayed of [dict size $leaf_latencies] delayed"
 detailed_placement
 
 # Electrical repair

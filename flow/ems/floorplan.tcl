@@ -194,10 +194,12 @@ dict for {lane inst} $partitions {
     place_along $names [lsort -real $positions] $south_pin_layers horizontal 0 1
 }
 
-# Notch edges: header vectors 3 to 0 up the inner vertical edge and 4 to 7 along the inner
-# horizontal one. Port 0's bus climbs highest over the bank field, so the western buses nest.
+# Notch edges: header vectors 0 to 3 up the inner vertical edge and 4 to 7 along the inner
+# horizontal one. Port 0's partition is the farthest from the notch, so its bus takes the
+# lowest pins, and port 3's the highest. hv_ready goes straight into a partition's skid
+# buffer, and with the order reversed port 0's ready wire ran about 450 um.
 set names {}
-foreach lane {3 2 1 0} {
+foreach lane {0 1 2 3} {
     lappend names {*}[port_bits "hv_valid$lane hv_ready$lane hv_data$lane"]
 }
 place_along $names [evenly [llength $names] [expr {$notch_y + 1}] [expr {$height - 1}]] $notch_west_pin_layers \

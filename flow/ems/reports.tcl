@@ -5,8 +5,10 @@ set port_register_spread 35.0
 set core_insertion_limit 595.0
 set core_skew_limit 100.0
 
-# The routed partition's own clock figures, which are kept beside its views
-set port_clock_report [file join [file dirname $port_lef] reports final_clock.txt]
+# The routed partition's clock figures from its core_clk pin, measured by flow/ems/port_clock.tcl.
+# The partition's own report (final_clock.txt) counts its driving cell in and reads 25 ps late at SS.
+set port_clock_report [file join [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}] \
+    reports port_clock.txt]
 
 # Slack at each corner, cell count, area, row utilization and SLVT share. Macros, taps and fill
 # count in none of them.
@@ -168,7 +170,7 @@ proc top_port_registers {} {
 }
 
 # Clock figures at both corners, flat across the levels. A partition's registers count as its
-# core_clk pin's latency plus the routed partition's own insertion.
+# core_clk pin's latency plus the routed partition's insertion from that pin.
 proc write_clock_report {path {port_registers {}}} {
     global port_clock_report port_register_spread core_insertion_limit core_skew_limit
     set port [read_port_clock $port_clock_report]

@@ -25,11 +25,11 @@ set port_count 8
 set port_channel 10.0
 set port_channel_limit 12.0
 set port_row_margin 5.5
-set corridor 30.0
+set corridor 50.0
 set west_column 30.0
 set group_count 4
 set bank_channel 12.0
-set bank_row_gap 12.0
+set bank_row_gap 24.0
 set bank_field_margin 6.0
 set north_margin 4.0
 set notch_clearance 5.0
