@@ -423,3 +423,120 @@ push, and a queue without the handle compare.
      - Open
      - None. The probe does not count sit-outs that leave a port without a
        nominee.
+
+Review of the taller outline and its clocking
+---------------------------------------------
+
+Commit 580347e raised the corridor from 30 to 50 um and the gap between the
+bank rows from 12 to 24 um, so the outline is now 384.6 x 383.1 um with a notch
+of 153.8 x 191.4 um (run record ``ems_groute_02``). The same change put the
+header vector pins of ports 0 to 3 on the notch's west edge from south to north,
+balanced the top's tree to the routed partition's insertion from its pin (150.3
+ps at SS, 88.2 ps at FF), lowered the global routing adjustment to 0.15 on M4
+and M5 and 0.10 on M6 and M7, and fed the top's drop analysis at bump sites of
+its own. It was reviewed the same way, from the requirements, the plan, the
+integration notes, the scripts and the databases of ``ems_place_11``.
+
+These cases were worked and found no fault. The notch takes 40.0% of the width
+and 50.0% of the height, and it is blocked on every layer. The top routes on M2
+to M7 and keeps M8 and M9 for power. For the header vectors, the pin positions
+give about 324 um of wire to the farthest data pin of port 0 and 280 um to its
+``hv_ready``, against 321 and 277 um for port 3 and under 125 um for every
+eastern port. At the plan's 40 to 50 ps per 100 um that is at most about 160
+ps. With the 290 ps outside and the partition's 77 ps setup at ``hv_ready``, the
+ready path keeps about 140 ps at SS, and ``ems_place_11`` meets setup at every
+endpoint. The four western ready wires now differ by under 3 um, so port 0's is
+not shorter than the others. The taller die adds about 32 um to the branch to
+the upper bank row, about 15 ps at the plan's rate, so the plan's estimate of
+440 ps stays under 595 ps. The partitions' clock pins measure about 273 ps at
+SS and their registers about 423 ps, within 2 ps of the flat mean. Adding the
+two levels' worst drops is a safe bound, because the voltage of a cell in a
+partition is a weighted mean of its pin voltages less the partition's own drop.
+This holds as long as the top's analysis draws each partition's power at its
+pins.
+
+No failing case can be shown for the lower routing adjustment without a
+detailed route. The global route that found no overflow ran on the placement of
+``ems_place_11`` (58,242 cells, with the core clock as one net of 4,139 pins),
+while the route stage reads the clock tree database, which holds 73,488 cells,
+1,798 of them hold buffers. With 0.15 on M6 the placement left 12 overflow on M6
+over the lower bank row, so the demand there lies between 85% and 90% of the
+tracks left by the power straps. The route stage's first run will decide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clock tree stage of ``make`` on ``ems_place_11`` gives a top
+       insertion of 600.2 ps at SS against the specification's 595 ps, and a
+       flat skew of 204.0 ps at SS and 195.6 ps at FF against 100 ps. The port
+       register ``return_path[4].u_return.rsp_valid_reg`` sits 43.4 ps (SS) and
+       52.3 ps (FF) from the flat mean, against the plan's 35 ps. After repair
+       hold is still -128.7 ps at SS and -162.8 ps at FF. The tree of
+       ``ems_cts_01`` on ``ems_place_10`` had a maximum of 509.8 ps and skew of
+       88.1 ps, and the skew of 75.3 ps that commit 580347e gives for a trial
+       is not reproduced. The partitions' registers meet the new target, so
+       the miss is the late tail of the top's own leaves, 176 ps above the
+       flat mean. Its cause has not been traced.
+     - serious
+     - Open
+     - The clock tree stage's report on ``ems_place_11``, not yet recorded
+       under ``runs/``. ``make flat-timing`` has not been run on it.
+   * - C2
+     - The partition origins are snapped to the 0.576 um grid after the
+       channel is set to its limit of 12 um, so the channels after
+       ``u_port0``, ``u_port2``, ``u_port4`` and ``u_port6`` are 12.258 um
+       wide, over the specification's 12 um, and the other three 11.682 um.
+       The width did not change, so the floorplan before this change had the
+       same channels. The floorplan check does not measure them.
+     - moderate
+     - Open. A channel of a whole number of grid steps at or under 12 um
+       (11.52 um is 20 steps) keeps every channel within the limit.
+     - The partition boxes in the floorplan of ``ems_place_11``. No check.
+   * - C3
+     - The bump model takes only the 50 x 50 um cells that lie wholly in the
+       L, on a 7 x 7 grid centred on the bounding box. That gives 37 sites of
+       each net, where one per 50 x 50 um over the block's 117,900 um\
+       :sup:`2` gives 47. Bands of about 17 um along all four edges lie
+       outside the grid, and the 12 cells whose corner reaches the notch are
+       left out, which takes the strip from x = 217.3 to 230.8 um beside the
+       notch and the strip under the notch from y = 166.6 to 191.7 um. In all,
+       21.5% of the block lies in no bump cell. The nearest VDD pad to bank 15
+       is 47 um away, where a site in its cell would sit about 11 um away, and
+       the east end of the strip under the notch is 82 um from any VDD pad.
+       The top's drop near these places will therefore reflect the gaps of the
+       model more than the grid. The integration notes do not give the
+       analysed positions, so the chip cannot check its bump map against them.
+     - moderate
+     - Open. Either a site in every cell that holds part of the L, or the
+       analysed grid (pitch, origin, cells left out) stated in the integration
+       notes as the assumption.
+     - ``make ems-bumps`` keeps the committed list equal to the grid's. The
+       top's ``ir`` check has not been run.
+   * - C4
+     - *Rugao-EMS plan* no longer matches the build in four places. Floorplan
+       gives a partition row of 38 x 130 um partitions with 10 um channels,
+       while the partitions are 36.1 x 121.0 um with channels of 11.7 and
+       12.3 um. Die outline derives the row from seven 10 um channels, while
+       the floorplan opens them to 12 um before snapping. Estimates and
+       measured figures gives the outline as 384.6 x 351.0 um. Clock trees
+       says the top's taps are balanced to the partition's arrival at its port
+       registers, while the tree aims at the mean of all 3,693 of its
+       registers from the pin.
+     - minor
+     - Open
+     - Plan text
+   * - C5
+     - *Rugao-EMS integration notes*, Power, counts about 44 bump sites of
+       each net, while the analysis uses 37 and the stated density gives 47.
+       The same section states that the block keeps its drop within 2.5%,
+       1.5% in the top, although the top's drop has not been analysed.
+     - minor
+     - Open
+     - Integration notes text

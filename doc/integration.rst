@@ -84,12 +84,16 @@ Power
 -----
 
 The block uses M8 and M9 for power only and expects the chip's bumps above it.
-Its IR analysis assumes one VDD and one VSS bump site per 50 x 50 um on M9, each
-under a 16 um pad, which is about 44 sites of each over the block's area. Each
-SRAM is taken at 3.0 mW, 48 mW for the sixteen. Under these assumptions the
-block keeps its static drop within 2.5% of the supply, 1.5% in the top and 1.0%
-in the partitions. A sparser bump map, or SRAMs that draw more, needs the top's
-share checked again.
+Its IR analysis assumes one VDD and one VSS bump site in every cell of a 50 um
+grid that starts at the block's origin, 52 cells of the L in all, each site a
+16 um pad on an M9 strap of its net. In a cell that the notch or an edge cuts,
+the two pads sit in the part of the cell that lies in the L, side by side, or one
+above the other where that part is less than 32 um wide. The analysed feed points
+are listed in ``signoff/ems_power.toml``. Each SRAM is taken at 3.0 mW, 48 mW
+for the sixteen. The drop is budgeted at 1.5% of the supply in the top and 1.0%
+in the partitions, 2.5% in all. The partition's share is met (0.10% at its
+pins); the top's has not been analysed yet. A sparser bump map, or SRAMs that
+draw more, needs the top's share checked again.
 
 Register ring
 -------------

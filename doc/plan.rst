@@ -514,7 +514,7 @@ placement, routing and power. The sizes are derived under Die outline.
      - Size (um)
      - Contents
    * - Partition row
-     - 8 x (38 x 130), 10 um channels, 4 um from the south edge
+     - 8 x (36.1 x 121.0), channels of about 12 um, 4 um from the south edge
      - ``u_port0`` (west) to ``u_port7`` (east)
    * - Corridor
      - full width x 50, above the partitions
@@ -566,8 +566,11 @@ Port budgets count from the mean clock arrival at the registers. Every
 ``core_clk`` register on a port path, at either level, must sit within 35 ps of
 the flat mean at SS and FF. This keeps a margin under the 41.7 ps (5% of the
 period) to which each level is held separately, and it keeps the two levels'
-budgets in step. The top's taps are balanced to the routed partition's measured
-arrival at its port registers, not to an early abstract.
+budgets in step. The top's registers are balanced to the partition pins' arrival
+plus the routed partition's mean insertion from its pin, measured on its
+netlist and extracted parasitics (150.3 ps at SS, 88.2 ps at FF), not to an
+early abstract. The partition's own report reads about 25 ps more, because it
+counts the driving cell of its constraints.
 
 Each lane's ``rx_clk`` pin sits among its data pins. The rising and falling
 capture flops are placed as a cluster right behind the pins on one leaf, so the
@@ -721,8 +724,11 @@ and about 5 um of margin to the notch. The bank field is 8 banks of 16.72 um and
 84 um with 24 um between them and 6 um below and above, 204 um. The arm is then 231 um wide,
 and since the notch takes 40% of the width, W = 231 / 0.6 = 385 um.
 
-The partition row must fit that width. Eight partitions of 38 um and seven
-channels of 10 um take 374 um, which leaves about 5.5 um at each end.
+The partition row must fit that width. Eight partitions of 36.1 um leave 96 um,
+so the seven channels open up to the specification's 12 um, with about 5.5 um at
+each end. The partition origins are snapped to a 0.576 um grid, which at
+present makes four channels 12.26 um wide and three 11.68 um, over the limit
+(review finding C2).
 
 The height adds the partition row's 4 um offset, the partitions (121 um), the
 corridor (50 um), the bank field (204 um) and 4 um at the top, so H = 383 um.
@@ -899,9 +905,9 @@ value names the run under ``runs/`` that made it.
      - 36.2 x 121.0 um (59.6% placed)
      - ``ems_port_place_05``
    * - Outline W x H
-     - 385 x 360 um
-     - 384.6 x 351.0 um
-     - ``ems_floorplan_01``
+     - 385 x 383 um
+     - 384.6 x 383.1 um
+     - ``ems_place_11``
    * - Longest request-to-grant wait
      - 8 cycles
      - 17 to 22 cycles with random handles

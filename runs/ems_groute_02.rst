@@ -92,8 +92,19 @@ What remains sits over the lower bank row around the second channel, on M6.
 The router holds back a quarter of every layer for pin access
 (``set_global_routing_layer_adjustment`` 0.25), which over the banks reserves
 room on M5 to M7 for pins that are not there. With 0.15 on M4 to M7 the last
-placement routed globally to 13 overflow after 20 iterations (M6 12, M3 1).
+placement routed globally to 13 overflow after 20 iterations (M6 12, M3 1), and
+with 0.15 on M4 and M5 and 0.10 on M6 and M7 to none after ten::
 
-The floorplan now has a 50 um corridor, a 24 um gap and the new pin order, and
-the route stage holds back less of the upper layers. The stage still stops on
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1620011        345886           21.35%             0 /  0 /  0
+    M3             2091037        575217           27.51%             0 /  0 /  0
+    M4             1794481        348311           19.41%             0 /  0 /  0
+    M5             1965583        423572           21.55%             0 /  0 /  0
+    M6             1789607        411814           23.01%             0 /  0 /  0
+    M7             1757767        257947           14.67%             0 /  0 /  0
+    Total         11018486       2362747           21.44%             0 /  0 /  0
+
+The floorplan now has a 50 um corridor, a 24 um gap and the new pin order
+(``ems_place_11``), and the route stage holds back 0.15 of M4 and M5 and 0.10
+of M6 and M7. The stage still stops on
 any overflow before detailed routing.

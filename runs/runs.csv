@@ -17,4 +17,5 @@ ems_port_signoff_01,ems_port,signoff,0.0,0.0,6.1,0,0,2766.3,12728,d5210bf
 ems_place_08,ems,place,-104.5,-22864.0,11.6,,,9761.5,58477,f1683e1
 ems_place_09,ems,place,-6.2,-6.2,11.9,,,9703.3,57941,25d1050
 ems_place_10,ems,place,0.0,0.0,9.9,,,9770.6,57889,f5b15b1
-ems_place_11,ems,place,0.0,0.0,11.6,,,9774.7,58242,WORKTREE
+ems_place_11,ems,place,0.0,0.0,11.6,,,9774.7,58242,580347e
+ems_groute_02,ems,groute,0.0,0.0,11.6,0,,9774.7,58242,580347e

@@ -1,7 +1,4 @@
-# ems bump sites for the sign-off drop analysis: writes signoff/ems_power.toml
-# The integration notes assume one VDD and one VSS bump in every 50 x 50 um cell of the L, each a
-# 16 um pad on M9. Each pad sits on the M9 strap of its net nearest its quarter of the cell, and
-# feeds that strap at five points along the pad.
+# ems bump sites for the sign-off drop analysis, written to signoff/ems_power.toml
 source flow/common.tcl
 source flow/ems/settings.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
@@ -10,6 +7,7 @@ set output [expr {[info exists ::env(BUMPS_TOML)] ? $::env(BUMPS_TOML) : "signof
 read_db $build_dir/pdn.odb
 set block [ord::get_db_block]
 
+# One VDD and one VSS pad of 16 um in every 50 x 50 um cell, each fed at five points along its M9 strap
 set bump_pitch 50.0
 set pad_size 16.0
 set feed_points 5
@@ -32,12 +30,12 @@ proc straps {net_name} {
     return $straps
 }
 
-# The strap nearest x that runs the whole length of a pad centred at y
+# The strap nearest x that passes under a pad centred at y
 proc nearest_strap {straps x y half} {
     set best {}
     foreach strap $straps {
         lassign $strap strap_x low high
-        if {$low > $y - $half || $high < $y + $half} {
+        if {$low > $y || $high < $y} {
             continue
         }
         if {$best eq {} || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
@@ -47,42 +45,70 @@ proc nearest_strap {straps x y half} {
     return $best
 }
 
-proc in_die {x y} {
+# The part of a cell that lies in the L: the cell less the notch, or the larger of the two
+# rectangles that remain where the notch cuts a corner off. Empty when nothing of it is left.
+proc cell_in_die {left bottom right top} {
     global width height notch_x notch_y
-    if {$x < 0 || $y < 0 || $x > $width || $y > $height} {
-        return 0
+    set right [expr {min($right, $width)}]
+    set top [expr {min($top, $height)}]
+    if {$right <= $notch_x || $top <= $notch_y} {
+        return [list $left $bottom $right $top]
     }
-    return [expr {!($x > $notch_x && $y > $notch_y)}]
+    if {$left >= $notch_x && $bottom >= $notch_y} {
+        return {}
+    }
+    set below [list $left $bottom $right [expr {max($bottom, $notch_y)}]]
+    set beside [list $left $bottom [expr {max($left, $notch_x)}] $top]
+    lassign $below x0 y0 x1 y1
+    set below_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    lassign $beside x0 y0 x1 y1
+    return [expr {$below_area >= ($x1 - $x0) * ($y1 - $y0) ? $below : $beside}]
 }
 
-# The bump grid is centred on the bounding box.
-set columns [expr {int(floor($width / $bump_pitch))}]
-set rows [expr {int(floor($height / $bump_pitch))}]
-set grid_x [expr {($width - $columns * $bump_pitch) / 2}]
-set grid_y [expr {($height - $rows * $bump_pitch) / 2}]
+# The grid starts at the block's origin and covers the bounding box. Each cell that holds part of the L
+# gets its two pads in that part, VDD in its west half and VSS in its east half, or VDD in its south
+# half and VSS in its north half where the part is less than two pads wide.
+set columns [expr {int(ceil($width / $bump_pitch))}]
+set rows [expr {int(ceil($height / $bump_pitch))}]
 set half [expr {$pad_size / 2}]
 set sources [dict create VDD {} VSS {}]
 set bumps 0
+set skipped 0
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-        set left [expr {$grid_x + $column * $bump_pitch}]
-        set bottom [expr {$grid_y + $row * $bump_pitch}]
-        set y [expr {$bottom + $bump_pitch / 2}]
-        if {![in_die [expr {$left + $bump_pitch - 0.001}] [expr {$bottom + $bump_pitch - 0.001}]]} {
+        set part [cell_in_die [expr {$column * $bump_pitch}] [expr {$row * $bump_pitch}] \
+            [expr {($column + 1) * $bump_pitch}] [expr {($row + 1) * $bump_pitch}]]
+        if {![llength $part]} {
             continue
         }
-        foreach net {VDD VSS} target [list [expr {$left + $bump_pitch / 4}] [expr {$left + 3 * $bump_pitch / 4}]] {
+        lassign $part left bottom right top
+        set cell_width [expr {$right - $left}]
+        set cell_height [expr {$top - $bottom}]
+        if {$cell_width >= 2 * $pad_size && $cell_height >= $pad_size} {
+            set quarter [expr {$cell_width / 4}]
+            set pads [list [expr {$left + $quarter}] [expr {($bottom + $top) / 2}] [expr {$right - $quarter}] [expr {($bottom + $top) / 2}]]
+        } elseif {$cell_width >= $pad_size && $cell_height >= 2 * $pad_size} {
+            set quarter [expr {$cell_height / 4}]
+            set pads [list [expr {($left + $right) / 2}] [expr {$bottom + $quarter}] [expr {($left + $right) / 2}] [expr {$top - $quarter}]]
+        } else {
+            incr skipped
+            continue
+        }
+        foreach net {VDD VSS} {target y} $pads {
             set strap [nearest_strap [straps $net] $target $y $half]
             if {$strap eq {}} {
                 error "no $net strap under a pad at ($target, $y)"
             }
-            set strap_x [lindex $strap 0]
-            if {abs($strap_x - $target) > $bump_pitch / 4} {
-                error "the $net strap nearest ($target, $y) is [format %.2f [expr {abs($strap_x - $target)}]] um away"
+            lassign $strap strap_x strap_low strap_high
+            if {$strap_x < $left - $half || $strap_x > $right + $half} {
+                error "the $net strap nearest ($target, $y) lies outside its cell"
             }
             for {set point 0} {$point < $feed_points} {incr point} {
-                set point_y [expr {$y - $half + $point * $pad_size / ($feed_points - 1)}]
-                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                set point_y [expr {min(max($y - $half + $point * $pad_size / ($feed_points - 1), $strap_low), $strap_high)}]
+                set source [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                if {$source ni [dict get $sources $net]} {
+                    dict lappend sources $net $source
+                }
             }
         }
         incr bumps
@@ -104,4 +130,4 @@ foreach net {VDD VSS} {
     puts $channel "\]"
 }
 close $channel
-puts "bumps: $bumps cells written to $output"
+puts "bumps: $bumps cells written to $output, $skipped cells too small for a pair of pads"

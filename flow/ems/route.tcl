@@ -13,6 +13,12 @@ set_dont_use $placement_dont_use
 set_layers $top_routing_layer
 set_wire_rc -clock -layer M5
 
+# Over the banks M5 to M7 carry long straight buses with no pins beneath them, so the upper
+# layers keep back less capacity than the stock quarter. With 0.15 on all four, 13 overflow was
+# left after 20 congestion iterations, and with these none after ten.
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
+
 # Port budgets follow the tree, so the constraints are read again once parasitics exist.
 read_constraints constraints/ems_func.sdc
 set_propagated_clock [all_clocks]
@@ -65,6 +71,8 @@ if {[check_antennas -report_file $reports/groute_antennas.txt]} {
 }
 
 # Detailed route
+# Most of the stage's time goes here, and nothing else runs beside it, so it takes 12 threads.
+set_thread_count 12
 file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations 0
