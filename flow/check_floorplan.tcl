@@ -233,6 +233,24 @@ dict for {master allowed} $macro_orientations {
     verdict [expr {$count && ![llength $wrong]}] macros/$master "$count placed, [llength $wrong] not in [join $allowed /] [lrange $wrong 0 4]"
 }
 
+# Channels between the partitions, where the level places them in a row
+if {[info exists port_channel_limit]} {
+    set boxes {}
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] eq "ems_port"} {
+            set box [$macro getBBox]
+            lappend boxes [list [microns [$box xMin]] [microns [$box xMax]]]
+        }
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    set widest 0.0
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+        set widest [expr {max($widest, [lindex $boxes $index 0] - [lindex $boxes [expr {$index - 1}] 1])}]
+    }
+    verdict [expr {[llength $boxes] > 1 && $widest <= $port_channel_limit + 1e-6}] channels \
+        "[llength $boxes] partitions, widest channel [format %.3f $widest] um, limit $port_channel_limit um"
+}
+
 # Scan chains, traced through buffers and inverters from scan_in to scan_out
 set flop_domain {}
 foreach clock [lsort -unique $chain_clocks] {

@@ -141,3 +141,70 @@ registers farthest from the mean are now the return registers of port 5
 partition's registers at its pin arrival plus its own mean insertion. The flat
 check (run record ``ems_flat_01``) found the partition's registers about 27 ps
 earlier than that, so the balance target itself needs correcting.
+
+Trees 03 and 04: balanced to the partition's insertion from its pin
+-------------------------------------------------------------------
+
+The partition's own clock report counts the driving cell that its constraints
+put on every input, ``core_clk`` included, which adds 27.2 ps late and 23.2 ps
+early at the pin. ``flow/ems/port_clock.tcl`` now measures the partition's
+insertion on its routed netlist and SPEF with the pin driven as the top drives
+it: 150.3 ps mean at SS and 88.2 ps at FF, against 175.7 and 97.4 in the
+report. A trial on the place 10 database with that target and one new step,
+which moves each late leaf up one level, gave a flat skew of 75.3 ps at SS
+(flat timing with estimated top parasitics; 121.0 in ``ems_flat_01``) and
+cleared the FF hold miss on ``wr_context``.
+
+Tree 03 is the same script from ``make`` on the taller outline
+(``ems_place_11``, commit 580347e). It moved 80 of 97 late leaves, and
+those moves piled onto a few level-4 buffers. One BUFx12f ended up with 40
+loads and 111 fF, and the output-register gates of banks 10, 11, 14 and 15
+below it came 176 ps after the mean::
+
+       40  110.6   78.6   28.0  347.1 ^ clkbuf_4_13_0_u_core_clock_mux.clk_out/Y (BUFx12f_ASAP7_75t_L)
+        1    2.9   37.0  274.1  621.2 ^ clkbuf_leaf_60_u_core_clock_mux.clk_out/Y (BUFx8_ASAP7_75t_L)
+       19   10.1   36.8   40.7  661.9 ^ bank_slot[11].u_bank.u_output_gate.u_icg_leaf9/GCLK (ICGx4_ASAP7_75t_L)
+
+Their scan inputs then missed hold by 129 ps at SS, and repair gave up
+(``RSZ-0064``, 1,798 hold buffers). Tree 04 bounds the move: a grandparent net
+takes at most two moved leaves, each within 25 um of its driver. Two leaves
+moved, and the tail went away. Tree 04 was built in a worktree with inputs
+identical to the commit's, and its database is the one that ``make`` routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps), after repair
+     - Tree 03, SS / FF
+     - Tree 04, SS / FF
+     - Limit
+   * - Top registers, max
+     - **600.2** / 448.0
+     - 497.5 / 330.6
+     - 595
+   * - Skew across both levels (tree-stage estimate)
+     - **204.0** / **195.6**
+     - **101.3** / 78.2
+     - 100
+   * - Port registers, farthest from the flat mean
+     - **+43.4** / **+52.3**
+     - **+47.5** / **+53.8**
+     - 35
+   * - Setup WNS
+     - -7.2 / +151.9
+     - +3.0 / +158.9
+     -
+   * - Hold WNS
+     - **-128.7** / **-162.8**
+     - +17.5 / +5.3
+     -
+   * - Cells
+     - 73,488
+     - 68,788
+     -
+
+Two misses stand. Skew reads 1.3 ps over its limit at SS, and the port
+registers farthest from the mean are the return registers of port 4
+(``return_path[4].u_return.rsp_valid``), about 13 and 19 ps too late. A leaf
+of return registers hangs as deep as the bank-field leaves, and a delay buffer
+(about 24 ps) is too coarse a step to pull the rest of the top after them.

@@ -405,9 +405,15 @@ proc leaf_input {leaf} {
 # and the early leaves below then take back what it gains beyond the target. Leaves moved twice,
 # or picked by their latest register or at FF as well, made the late tail worse (up to 124 ps past
 # the flat mean), so each late leaf moves once, picked by its mean at SS.
+# A move hangs the leaf on its grandparent's net, so each grandparent takes at most moves_per_net of
+# them, and only leaves within move_reach (um) of it. Without those bounds one BUFx12f took 40 loads
+# and 111 fF, and the leaves below it came 176 ps late.
 set leaf_tolerance 20.0
+set moves_per_net 2
+set move_reach 25.0
 set moved 0
 set late_leaves 0
+set taken {}
 dict for {leaf mean} [leaf_means $register_branches] {
     if {$mean - [dict get $targets SS] <= $leaf_tolerance} {
         continue
@@ -420,6 +426,15 @@ dict for {leaf mean} [leaf_means $register_branches] {
         continue
     }
     set upper [[$parent findITerm A] getNet]
+    set grandparent [[$upper getFirstOutput] getInst]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    lassign [$grandparent getLocation] upper_x upper_y
+    set reach [ord::dbu_to_microns [expr {abs($leaf_x - $upper_x) + abs($leaf_y - $upper_y)}]]
+    set count [expr {[dict exists $taken $upper] ? [dict get $taken $upper] : 0}]
+    if {$count >= $moves_per_net || $reach > $move_reach} {
+        continue
+    }
+    dict set taken $upper [incr count]
     $input disconnect
     $input connect $upper
     incr moved
