@@ -483,9 +483,13 @@ tracks left by the power straps. The route stage's first run will decide.
        88.1 ps, and the skew of 75.3 ps that commit 580347e gives for a trial
        is not reproduced. The partitions' registers meet the new target, so
        the miss is the late tail of the top's own leaves, 176 ps above the
-       flat mean. Its cause has not been traced.
+       flat mean.
      - serious
-     - Open
+     - Fixed. The late-leaf step had moved 80 leaves onto a few level-4
+       buffers, one of which drove 40 loads. Each grandparent net now takes at
+       most two moved leaves within 25 um. Tree 04 reaches 497.5 ps, skew
+       101.3 ps at SS, and meets hold at both corners; skew and the
+       port-register spread stay open in ``signoff/pending``.
      - The clock tree stage's report on ``ems_place_11``, not yet recorded
        under ``runs/``. ``make flat-timing`` has not been run on it.
    * - C2
@@ -497,8 +501,9 @@ tracks left by the power straps. The route stage's first run will decide.
        same channels. The floorplan check does not measure them.
      - moderate
      - Open. A channel of a whole number of grid steps at or under 12 um
-       (11.52 um is 20 steps) keeps every channel within the limit.
-     - The partition boxes in the floorplan of ``ems_place_11``. No check.
+       (11.52 um is 20 steps) keeps every channel within the limit. The
+       floorplan check now measures the channels and fails on this floorplan.
+     - Floorplan check, ``channels``
    * - C3
      - The bump model takes only the 50 x 50 um cells that lie wholly in the
        L, on a 7 x 7 grid centred on the bounding box. That gives 37 sites of
@@ -514,9 +519,9 @@ tracks left by the power straps. The route stage's first run will decide.
        model more than the grid. The integration notes do not give the
        analysed positions, so the chip cannot check its bump map against them.
      - moderate
-     - Open. Either a site in every cell that holds part of the L, or the
-       analysed grid (pitch, origin, cells left out) stated in the integration
-       notes as the assumption.
+     - Fixed. Every cell of a 50 um grid from the block's origin that holds
+       part of the L gets its two pads in that part, 52 sites of each net, and
+       the integration notes state the grid.
      - ``make ems-bumps`` keeps the committed list equal to the grid's. The
        top's ``ir`` check has not been run.
    * - C4
@@ -530,7 +535,7 @@ tracks left by the power straps. The route stage's first run will decide.
        registers, while the tree aims at the mean of all 3,693 of its
        registers from the pin.
      - minor
-     - Open
+     - Plan corrected in all four places; the channel width stays open as C2.
      - Plan text
    * - C5
      - *Rugao-EMS integration notes*, Power, counts about 44 bump sites of
@@ -538,5 +543,5 @@ tracks left by the power straps. The route stage's first run will decide.
        The same section states that the block keeps its drop within 2.5%,
        1.5% in the top, although the top's drop has not been analysed.
      - minor
-     - Open
+     - Integration notes corrected.
      - Integration notes text

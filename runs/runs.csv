@@ -19,3 +19,5 @@ ems_place_09,ems,place,-6.2,-6.2,11.9,,,9703.3,57941,25d1050
 ems_place_10,ems,place,0.0,0.0,9.9,,,9770.6,57889,f5b15b1
 ems_place_11,ems,place,0.0,0.0,11.6,,,9774.7,58242,580347e
 ems_groute_02,ems,groute,0.0,0.0,11.6,0,,9774.7,58242,580347e
+ems_cts_03,ems,cts,-7.2,-7.8,-162.8,,,10645.9,73488,580347e
+ems_cts_04,ems,cts,3.0,0.0,5.3,,,10303.4,68788,8633804

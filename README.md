@@ -10,7 +10,7 @@ the block's L-shaped outline. The top `ems` holds the banks, the write path,
 read arbitration, the read crossbar and the register ring node; the partition
 `ems_port` is hardened once and placed eight times.
 
-![ems at global placement](doc/images/ems_place.png)
+![ems placed (run ems_place_11)](doc/images/ems_place.png)
 
 ## Targets and results
 
@@ -24,31 +24,33 @@ every figure that involves it is an estimate.
 |---|---|---|---|
 | `core_clk` at SS, `ems_port` | slack >= 0 | +6.0 ps, routed and extracted, signed off | `ems_port_signoff_01`, d5210bf |
 | Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_signoff_01`, d5210bf |
-| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | +0.4 ps (a header vector of `u_port0` to the notch) | `ems_place_10`, f5b15b1 |
-| `core_clk` at SS, `ems` placed, inside the top | slack >= 0 (placement goal: -42 ps) | +1.2 ps; hold +9.9 ps with ideal clocks | `ems_place_10`, f5b15b1 |
+| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst | `ems_place_11`, 580347e |
+| `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +3.0 ps SS, hold +17.5 ps SS and +5.3 ps FF (placement parasitics) | `ems_cts_01` tree 04, 8633804 |
+| Global routing of `ems` | no overflow | 0 after the clock tree and repair | `ems_groute_02`, 8633804 |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003** (a listed miss) | bench `random_handles` and probe, 724f9b4 |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
 | Lane clock-to-data spread | <= 60 ps | 58.1 ps at SS, 34.3 ps at FF (`ems_port` alone, extracted, the partition's own report) | `ems_port_signoff_01`, d5210bf |
 | Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass flat at SS and FF: setup +63.4 ps worst (SS, falling edge), hold +233 ps worst; spread 58.2 ps SS, 38.2 ps FF (estimate for the top's part) | `ems_flat_01`, 0ccd3a8 |
 | `rx_clk` insertion | <= 350 ps | 202.0 ps at SS (`ems_port`, extracted) | `ems_port_signoff_01`, d5210bf |
-| `core_clk` insertion, flat | <= 595 ps | 515.7 ps at SS, 338.1 ps at FF (estimate: top tree on the place 07 database, placement parasitics) | `ems_flat_01`, 0ccd3a8 |
-| `core_clk` skew across levels | <= 100 ps | **121.0 ps** at SS, 84.1 ps at FF (same estimate) | `ems_flat_01`, 0ccd3a8 |
-| Port registers from the mean | <= 35 ps (flat) | **+63.8 ps** at SS, **+51.1 ps** at FF flat (same estimate); `ems_port` alone 9.7 and 12.9 ps | `ems_flat_01`, `ems_port_signoff_01` |
-| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 0.4% (placed) | `ems_port_signoff_01`, `ems_place_10` |
+| `core_clk` insertion, across both levels | <= 595 ps | 497.5 ps at SS, 330.6 ps at FF (tree-stage estimate, placement parasitics) | `ems_cts_01` tree 04, 8633804 |
+| `core_clk` skew across levels | <= 100 ps | **101.3 ps** at SS, 78.2 ps at FF (same estimate) | `ems_cts_01` tree 04, 8633804 |
+| Port registers from the mean | <= 35 ps (flat) | **+47.5 ps** at SS, **+53.8 ps** at FF (same estimate); `ems_port` alone 9.7 and 12.9 ps | `ems_cts_01` tree 04, `ems_port_signoff_01` |
+| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 2.4% (after the tree) | `ems_port_signoff_01`, `ems_cts_01` tree 04 |
 | Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); top not run | `ems_port_signoff_01` |
-| Cells, `ems` | estimate 19,000, ceiling 38,000 | 48,084 at synthesis, 57,889 placed | `ems_place_10`, f5b15b1 |
+| Cells, `ems` | estimate 19,000, ceiling 38,000 | 48,084 at synthesis, 58,242 placed, 68,788 after the tree | `ems_place_11`, `ems_cts_01` tree 04 |
 | Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
 | Partition outline | 58% at start | 36.2 x 121.0 um, 59.6% placed, 65.8% routed | `ems_port_signoff_01` |
-| Top outline | L, notch 40% W x 50% H | 384.6 x 351.0 um, notch 153.8 x 175.5 um | `ems_floorplan_01` |
+| Top outline | L, notch 40% W x 50% H | 384.6 x 383.1 um, notch 153.8 x 191.4 um | `ems_place_11`, 580347e |
+| Channels between partitions | <= 12 um | **12.258 um** for four of seven (origins snapped to the track grid) | `ems_place_11`, 580347e |
 
 ## Status
 
 `ems_port` is signed off: the whole `signoff run` gave SIGNOFF PASS on its
 routed database (run `ems_port_signoff_01`, commit d5210bf; the partition's RTL
-and scripts have not changed since). The top is placed and has a first clock
-tree, but it does not route yet, and `signoff run` has not been run whole on
-it, so the design as a whole is not signed off.
+and scripts have not changed since). The top is placed, has its clock tree and
+routes globally without overflow; its detailed route, final views and whole
+`signoff run` have not completed, so the design as a whole is not signed off.
 
 Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes,
@@ -61,33 +63,38 @@ Closed:
   `ems` 100% of lines and 99.4% of branches, 26 of 30 mutants caught (19 of 20
   in control logic); `ems_port` 100% and 98.5%, 27 of 30 mutants.
 - Both levels placed by `make` within the placement goal at SS, the top
-  against the routed partition's views (`ems_place_10`).
+  against the routed partition's views (`ems_place_11`).
+- The top's routing room. A 50 um corridor and a 24 um gap between the bank
+  rows, with less capacity held back on M4 to M7, take the global route from
+  12,630 overflow to none (`ems_groute_02`). A 64-bit crossbar was tried and
+  dropped: it cost 2.5% of the return slots with random handles.
+- The top's clock tree now aims at the partition's insertion measured from its
+  pin (150.3 ps at SS, not the 175.7 ps of its own report, which counts a
+  driving cell), and meets setup and hold at SS and FF after repair
+  (`ems_cts_01`, tree 04).
 - `ems_port` through scan, clock trees, routing, GDS and its views for each
   corner, signed off.
 - The project's own checks in CI: the floorplan and scan check of the placed
   partition, the four-state simulation (`make fourstate`) and the scan shift
   simulation of the partition's chains (`make scan-shift`), each with a bad
-  input that it must reject. The scan shift simulation also passed on the
-  top's 40 chains at placement (15 minutes, outside CI).
+  input that it must reject. Outside CI: the scan shift simulation of the top's
+  40 chains (15 minutes), flat timing (`make flat-timing`), the bump sites for
+  the top's drop analysis (`make ems-bumps`) and the sum of the two levels'
+  drops (`make ir-sum`).
 
 Open:
-- The top's routing. A global route of the placed top (`ems_place_10`) leaves
-  12,630 overflow after eight congestion iterations, almost all on horizontal
-  layers over the corridor and the lower bank row between x = 100 and 150 um,
-  where the 128-bit crossbar converges on the return ports. Facing the banks
-  of each pair across one channel brought it down from about 15,100; the
-  plan's 64-bit crossbar is the next step (`ems_groute_01`).
-- The top's clock tree is a first cut (`ems_cts_01`). From `make` on the
-  present placement it misses setup by 24.8 ps at SS and holds the port
-  registers only within 46 to 53 ps of the mean (limit 35). Flat timing
-  (`make flat-timing`, `ems_flat_01`, on an older tree with estimated top
-  parasitics) shows why: the tree aims the top's registers at the partition
-  pin arrival plus the partition's own insertion, but flat the partition's
-  registers arrive about 27 ps earlier, so skew reads 121 ps at SS. The
-  figures are in `signoff/pending`.
-- The top's routing, final views and whole sign-off, and the sum of the two
-  levels' IR drops. `make signoff` runs what exists and fails at the top's
-  routing and sign-off.
+- The top's detailed route, final views and GDS, and its whole `signoff run`.
+  `make signoff` runs what exists and fails there.
+- The top's tree holds skew 1.3 ps over its limit at SS and the port registers
+  up to 47.5 ps (SS) and 53.8 ps (FF) from the flat mean against 35 ps. The
+  latest are the return registers of port 4; a delay buffer of about 24 ps is
+  too coarse a step for the rest of the top (`ems_cts_01`).
+- Four of the seven channels between partitions are 12.258 um wide, over the
+  specification's 12 um, because the partition origins are snapped to the
+  track grid after the channel is set (review finding C2). The floorplan check
+  now fails on it. The fix, a pitch of whole grid steps, moves the partitions
+  and needs the top rebuilt.
+- The sum of the two levels' IR drops: the top's drop has not been analysed.
 - The nominee register took the plan's spare latency cycle: a read takes 7
   cycles to the return register, where the specification counts, and 8 to
   the partition response register, so no cycle is left for a repeater stage.
@@ -103,6 +110,8 @@ Open:
 - The Murphi bank pipeline model still checks four credits, a two-entry buffer
   and oldest-only nomination in the allocation cycle, not the need-class
   allocation or the registered nomination.
+- Review finding B8: a critical port's sit-out reads blocked bits a cycle old,
+  so a port can be left without a nominee for a cycle.
 - Mutant survivors at `ems`: two changes to the sit-out and hold rules that only
   reorder grants, a write-pointer synchronizer's reset that a reset of the
   specified length hides, a context buffer flag's reset, and a skid-buffer
@@ -133,6 +142,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur`
 | `make fourstate` | Four-state simulation of the top's RTL after reset |
 | `make scan-shift` | Scan shift simulation of a placed level's chains (`SCAN_LEVEL`, `SCAN_ODB`) |
 | `make flat-timing` | Both levels timed flat at SS and FF: insertion, skew, port-register spread, the per-lane capture report of all eight lanes, worst slack per clock (`FLAT_TOP_NETLIST`, `FLAT_TOP_SPEF` until the top is routed) |
+| `make ems-bumps` | Writes the top's bump sites from its power grid and fails when `signoff/ems_power.toml` differs |
+| `make ir-sum` | Adds the two levels' IR drops from their sign-off reports |
 
 Build results go to `build/`. Stages are redone when the content of their
 inputs changes.
