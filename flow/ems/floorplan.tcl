@@ -76,10 +76,13 @@ foreach layer [$tech getLayers] {
 
 # Partitions
 # Origins sit on a 0.576 um grid, a common multiple of the M3 to M7 track pitches,
-# so the partitions' pins land on the top's tracks.
+# so the partitions' pins land on the top's tracks. The pitch is a whole number of grid
+# steps, rounded down, so that no channel comes out wider than planned.
 set macro_grid 0.576
+set port_pitch [expr {floor(($port_width + $port_channel) / $macro_grid + 1e-9) * $macro_grid}]
+set row_start [snap [expr {($width - ($port_count - 1) * $port_pitch - $port_width) / 2}] $macro_grid]
 dict for {lane inst} $partitions {
-    set x [snap [expr {$port_row_margin + $lane * ($port_width + $port_channel)}] $macro_grid]
+    set x [expr {$row_start + $lane * $port_pitch}]
     set y [snap $south_gap $macro_grid]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }

@@ -25,8 +25,13 @@ global_placement -density $place_density
 source flow/ems_port/scan_stitch.tcl
 
 # Port buffers
-# Every port meets a buffer first. buffer_ports passes over inputs under case analysis,
-# so the scan controls get theirs by hand.
+# Every port meets a buffer first, except the lanes and releases, whose pins sit 4 um below their
+# partition's own pins and its own port buffers. Buffered at the top as well, 46 of them crowded
+# the gap under each partition and the detailed router found no way to some pins (DRT-0255).
+# Their nets stay untouched for the rest of the flow. buffer_ports passes over inputs under case
+# analysis, so the scan controls get theirs by hand.
+set straight_nets [lmap port [get_ports {rx_data* rx_valid* rx_rst_n* rel_*}] {get_nets [get_full_name $port]}]
+set_dont_touch $straight_nets
 buffer_ports -inputs -outputs
 foreach name {scan_mode scan_en} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered

@@ -26,7 +26,7 @@ every figure that involves it is an estimate.
 | Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_signoff_01`, d5210bf |
 | `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst | `ems_place_11`, 580347e |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +3.0 ps SS, hold +17.5 ps SS and +5.3 ps FF (placement parasitics) | `ems_cts_01` tree 04, 8633804 |
-| Global routing of `ems` | no overflow | 0 after the clock tree and repair | `ems_groute_02`, 8633804 |
+| Global routing of `ems` | no overflow | 0 after the clock tree; setup -20.4 ps at SS and hold -9.9 ps at FF after repair on global-route parasitics | `ems_route_01`, fed4469 and 8633804 |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003** (a listed miss) | bench `random_handles` and probe, 724f9b4 |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
@@ -49,8 +49,8 @@ every figure that involves it is an estimate.
 `ems_port` is signed off: the whole `signoff run` gave SIGNOFF PASS on its
 routed database (run `ems_port_signoff_01`, commit d5210bf; the partition's RTL
 and scripts have not changed since). The top is placed, has its clock tree and
-routes globally without overflow; its detailed route, final views and whole
-`signoff run` have not completed, so the design as a whole is not signed off.
+routes globally without overflow; its detailed route stopped on crowded lane
+pins, so its final views and whole `signoff run` do not exist yet, so the design as a whole is not signed off.
 
 Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes,
@@ -84,16 +84,22 @@ Closed:
 
 Open:
 - The top's detailed route, final views and GDS, and its whole `signoff run`.
-  `make signoff` runs what exists and fails there.
+  The first route stage (`ems_route_01`) routed globally without overflow and
+  repaired to -20.4 ps setup at SS, then stopped in detailed routing
+  (DRT-0255) on lane and release pins under the partitions, where the top had
+  buffered every such port inside a 4 um gap. Placement now leaves those nets
+  unbuffered, since each meets the partition's own buffer 4 um on; the top must
+  be rebuilt from placement. `make signoff` runs what exists and fails there.
 - The top's tree holds skew 1.3 ps over its limit at SS and the port registers
   up to 47.5 ps (SS) and 53.8 ps (FF) from the flat mean against 35 ps. The
   latest are the return registers of port 4; a delay buffer of about 24 ps is
   too coarse a step for the rest of the top (`ems_cts_01`).
-- Four of the seven channels between partitions are 12.258 um wide, over the
-  specification's 12 um, because the partition origins are snapped to the
-  track grid after the channel is set (review finding C2). The floorplan check
-  now fails on it. The fix, a pitch of whole grid steps, moves the partitions
-  and needs the top rebuilt.
+- Four of the seven channels between partitions are 12.258 um wide in the
+  placed top of `ems_place_11`, over the specification's 12 um, because the
+  partition origins were snapped to the track grid after the channel was set
+  (review finding C2). The floorplan check now measures the channels, and the
+  floorplan now steps the partitions by whole grid steps (11.682 um channels);
+  `make` has not rebuilt the top with it yet.
 - The sum of the two levels' IR drops: the top's drop has not been analysed.
 - The nominee register took the plan's spare latency cycle: a read takes 7
   cycles to the return register, where the specification counts, and 8 to
