@@ -504,8 +504,7 @@ tracks left by the power straps. The route stage's first run will decide.
        (11.52 um is 20 steps) keeps every channel within the limit. The
        floorplan check now measures the channels and fails on this floorplan,
        and the floorplan now steps the partitions by a whole number of grid
-       steps, which gives seven channels of 11.682 um. The top has not been
-       rebuilt with it by ``make`` yet.
+       steps, which gives seven channels of 11.682 um (``ems_place_12``).
      - Floorplan check, ``channels``
    * - C3
      - The bump model takes only the 50 x 50 um cells that lie wholly in the

@@ -24,7 +24,7 @@ every figure that involves it is an estimate.
 |---|---|---|---|
 | `core_clk` at SS, `ems_port` | slack >= 0 | +6.0 ps, routed and extracted, signed off | `ems_port_signoff_01`, d5210bf |
 | Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_signoff_01`, d5210bf |
-| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst | `ems_place_11`, 580347e |
+| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst, hold +9.8 ps with ideal core clock | `ems_place_12`, e095619 |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +3.0 ps SS, hold +17.5 ps SS and +5.3 ps FF (placement parasitics) | `ems_cts_01` tree 04, 8633804 |
 | Global routing of `ems` | no overflow | 0 after the clock tree; setup -20.4 ps at SS and hold -9.9 ps at FF after repair on global-route parasitics | `ems_route_01`, fed4469 and 8633804 |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
@@ -42,7 +42,7 @@ every figure that involves it is an estimate.
 | Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
 | Partition outline | 58% at start | 36.2 x 121.0 um, 59.6% placed, 65.8% routed | `ems_port_signoff_01` |
 | Top outline | L, notch 40% W x 50% H | 384.6 x 383.1 um, notch 153.8 x 191.4 um | `ems_place_11`, 580347e |
-| Channels between partitions | <= 12 um | **12.258 um** for four of seven (origins snapped to the track grid) | `ems_place_11`, 580347e |
+| Channels between partitions | <= 12 um | 11.682 um, all seven (12.258 um for four in `ems_place_11`) | `ems_place_12`, e095619 |
 
 ## Status
 
@@ -62,8 +62,11 @@ Closed:
   specification, all passing, with coverage and mutants in CI at both levels:
   `ems` 100% of lines and 99.4% of branches, 26 of 30 mutants caught (19 of 20
   in control logic); `ems_port` 100% and 98.5%, 27 of 30 mutants.
-- Both levels placed by `make` within the placement goal at SS, the top
-  against the routed partition's views (`ems_place_11`).
+- Both levels placed within the placement goal at SS, the top against the
+  routed partition's views (`ems_place_11` from `make`; `ems_place_12`, with
+  unbuffered lane nets and channels of 11.682 um, from the same scripts in a
+  clean worktree). The floorplan check measures the partition channels too
+  (review finding C2).
 - The top's routing room. A 50 um corridor and a 24 um gap between the bank
   rows, with less capacity held back on M4 to M7, take the global route from
   12,630 overflow to none (`ems_groute_02`). A 64-bit crossbar was tried and
@@ -94,12 +97,6 @@ Open:
   up to 47.5 ps (SS) and 53.8 ps (FF) from the flat mean against 35 ps. The
   latest are the return registers of port 4; a delay buffer of about 24 ps is
   too coarse a step for the rest of the top (`ems_cts_01`).
-- Four of the seven channels between partitions are 12.258 um wide in the
-  placed top of `ems_place_11`, over the specification's 12 um, because the
-  partition origins were snapped to the track grid after the channel was set
-  (review finding C2). The floorplan check now measures the channels, and the
-  floorplan now steps the partitions by whole grid steps (11.682 um channels);
-  `make` has not rebuilt the top with it yet.
 - The sum of the two levels' IR drops: the top's drop has not been analysed.
 - The nominee register took the plan's spare latency cycle: a read takes 7
   cycles to the return register, where the specification counts, and 8 to
