@@ -26,7 +26,7 @@ EMS_VIEWS := $(EMS_ABSTRACT) $(BUILD)/ems_port/ems_port_FF.lib
 EMS_PORT_CLOCK := $(EMS_DIR)/reports/port_clock.txt
 STA ?= sta
 
-.PHONY: ems-synth ems-floorplan ems-scan ems-pdn ems-place ems-cts ems-route ems-eco ems-final ems-check ems-early ems-bumps \
+.PHONY: ems-synth ems-floorplan ems-scan ems-pdn ems-place ems-cts ems-groute ems-route ems-eco ems-final ems-check ems-early ems-bumps \
 	ems-always
 
 ems-synth: $(EMS_DIR)/synth.v
@@ -35,6 +35,7 @@ ems-scan: $(EMS_DIR)/scan.odb
 ems-pdn: $(EMS_DIR)/pdn.odb
 ems-place: $(EMS_DIR)/place.odb
 ems-cts: $(EMS_DIR)/cts.odb
+ems-groute: $(EMS_DIR)/groute.odb
 ems-route: $(EMS_DIR)/route.odb
 ems-eco: $(EMS_DIR)/eco.odb
 ems-final: $(EMS_DIR)/final.odb
@@ -80,14 +81,17 @@ $(EMS_STAMPS)/place: $(EMS_DIR)/pdn.odb $(EMS_ABSTRACT) flow/ems/place.tcl flow/
 $(EMS_STAMPS)/cts: $(EMS_DIR)/place.odb $(EMS_VIEWS) $(EMS_PORT_CLOCK) flow/ems/cts.tcl $(EMS_LATE) $(EMS_SDC) ems-always
 	$(ems_stamp)
 
-$(EMS_STAMPS)/route: $(EMS_DIR)/cts.odb $(EMS_VIEWS) flow/ems/route.tcl $(EMS_LATE) $(EMS_SDC) ems-always
+$(EMS_STAMPS)/groute: $(EMS_DIR)/cts.odb $(EMS_VIEWS) flow/ems/groute.tcl $(EMS_LATE) $(EMS_SDC) ems-always
 	$(ems_stamp)
 
-$(EMS_STAMPS)/eco_shift: $(EMS_DIR)/route.odb $(EMS_VIEWS) flow/ems/eco.tcl $(EMS_LATE) constraints/ems_shift.sdc \
+$(EMS_STAMPS)/route: $(EMS_DIR)/groute.odb $(EMS_VIEWS) flow/ems/route.tcl flow/ems/routing.tcl $(EMS_LATE) ems-always
+	$(ems_stamp)
+
+$(EMS_STAMPS)/eco_shift: $(EMS_DIR)/route.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/routing.tcl $(EMS_LATE) constraints/ems_shift.sdc \
 		ems-always
 	$(ems_stamp)
 
-$(EMS_STAMPS)/eco: $(EMS_DIR)/eco_shift.odb $(EMS_VIEWS) flow/ems/eco.tcl $(EMS_LATE) $(EMS_SDC) ems-always
+$(EMS_STAMPS)/eco: $(EMS_DIR)/eco_shift.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/routing.tcl $(EMS_LATE) $(EMS_SDC) ems-always
 	$(ems_stamp)
 
 # The partition's GDS goes into the top's.
@@ -126,10 +130,16 @@ $(EMS_DIR)/cts.odb: $(EMS_STAMPS)/cts
 	$(call ems_openroad,flow/ems/cts.tcl,cts)
 	@cat $(EMS_DIR)/reports/cts_clock.txt $(EMS_DIR)/reports/cts_metrics.txt
 
-# Overflow left by global routing stops the stage before detailed routing, with route_overflow.txt.
+# Overflow left by global routing stops the stage, with route_overflow.txt.
+$(EMS_DIR)/groute.odb: $(EMS_STAMPS)/groute
+	$(call ems_openroad,flow/ems/groute.tcl,groute)
+	@cat $(EMS_DIR)/reports/route_overflow.txt $(EMS_DIR)/reports/groute_metrics.txt
+
+# Violations left by detailed routing stop the stage unless routing.tcl lets them through, and
+# route_violations.txt counts them either way.
 $(EMS_DIR)/route.odb: $(EMS_STAMPS)/route
 	$(call ems_openroad,flow/ems/route.tcl,route)
-	@cat $(EMS_DIR)/reports/route_overflow.txt $(EMS_DIR)/reports/groute_metrics.txt
+	@head -1 $(EMS_DIR)/reports/route_violations.txt
 
 # The timing ECO repairs on extracted parasitics and routes only what it changed, or passes the
 # database through where timing already meets its margins: first hold in the scan shift mode,

@@ -6,6 +6,7 @@
 source flow/common.tcl
 source flow/ems/settings.tcl
 source flow/ems/reports.tcl
+source flow/ems/routing.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set reports $build_dir/reports
 file mkdir $reports
@@ -128,14 +129,15 @@ global_route -end_incremental -congestion_report_file $reports/eco_${mode}_conge
 # Detailed route of the changed nets
 set_thread_count 12
 file delete -force $reports/eco_${mode}_drc.rpt
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $reports/eco_${mode}_drc.rpt]} {
-    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/eco_${mode}_drc.rpt]]]
-}
-if {$violations} {
+detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter $eco_route_end_iter -verbose 1
+set violations [count_violations $reports/eco_${mode}_drc.rpt]
+write_violation_summary $reports/eco_${mode}_violations.txt $reports/eco_${mode}_drc.rpt
+if {$violations && !$route_violations_allowed} {
     write_db $build_dir/${target_db}_violations.odb
     error "$violations routing violations remain after the ECO, see $reports/eco_${mode}_drc.rpt"
+}
+if {$violations} {
+    puts "ECO ROUTE NOT CLEAN: $violations routing violations remain, see $reports/eco_${mode}_violations.txt"
 }
 if {[check_antennas -report_file $reports/eco_${mode}_antennas.txt]} {
     error "antenna violations after the ECO, see $reports/eco_${mode}_antennas.txt"

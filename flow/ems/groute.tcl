@@ -1,0 +1,158 @@
+# ems global routing on M2 to M7, and repair on its parasitics; detailed routing is the next stage
+source flow/common.tcl
+source flow/ems/settings.tcl
+source flow/ems/reports.tcl
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set reports $build_dir/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+read_db $build_dir/cts.odb
+source flow/ems/corners.tcl
+set_dont_use $placement_dont_use
+set_layers $top_routing_layer
+set_wire_rc -clock -layer M5
+
+# Over the banks M5 to M7 carry long straight buses with no pins beneath them, so the upper
+# layers keep back less capacity than the stock quarter. With 0.15 on all four, 13 overflow was
+# left after 20 congestion iterations, and with these none after ten.
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
+
+# South pins on M3
+# Each lane and release pin sits straight below its partition pin, an M3 stub on the partition's
+# south edge, 72 nm from the next. On M5 and M7 every such net needed a via stack within that
+# pitch, and detailed routing found no path for the nets beside a worker's edge (DRT-0255, run
+# ems_route_03). Each of these ports moves to M3 where it stands, so that its net is one straight
+# M3 wire of 4 um. The floorplan places them on M5 and M7; the move is made here, ahead of global
+# routing, so that placement and the tree, which the layer does not change, are kept.
+set block [ord::get_db_block]
+set m3 [[ord::get_db_tech] findLayer M3]
+set m3_width [$m3 getWidth]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(rx_rst_n|rx_data|rx_valid|rx_clk|rel_valid|rel_handle)\d} [$bterm getName]]} {
+        continue
+    }
+    set target ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "ems_port"} {
+            set target [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+        }
+    }
+    set pins [$bterm getBPins]
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {$target eq "" || [llength $pins] != 1 || $target != ([$box xMin] + [$box xMax]) / 2} {
+        error "port [$bterm getName] does not stand straight below a partition pin"
+    }
+    lassign [list [$box yMin] [$box yMax]] y_min y_max
+    odb::dbBPin_destroy [lindex $pins 0]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m3 [expr {$target - $m3_width / 2}] $y_min [expr {$target + $m3_width / 2}] $y_max
+    $pin setPlacementStatus PLACED
+    incr moved
+}
+if {$moved != 8 * 48} {
+    error "moved $moved lane and release pins to M3, expected [expr {8 * 48}]"
+}
+puts "south pins: $moved lane and release pins on M3"
+
+# Pins on the routing tracks
+# The floorplan spreads the west and notch pins evenly, off the tracks of their layer, and
+# detailed routing found no path for notch pins of ports 4 to 6 beside a worker's edge
+# (DRT-0255, run ems_route_03). Each pin moves across its edge to the nearest track of its
+# layer; pins on one layer stand at least 0.47 um apart, so no two take the same track.
+set snapped 0
+foreach bterm [$block getBTerms] {
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getName] eq "M3" || [$layer getName] eq "M9"} {
+        continue
+    }
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set tracks [$grid getGridX]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+        set tracks [$grid getGridY]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set origin [lindex $tracks 0]
+    set step [expr {[lindex $tracks 1] - $origin}]
+    set offset [expr {$origin + round(double($centre - $origin) / $step) * $step - $centre}]
+    if {$offset == 0} {
+        continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {[$layer getDirection] eq "VERTICAL"} {
+        incr x1 $offset
+        incr x2 $offset
+    } else {
+        incr y1 $offset
+        incr y2 $offset
+    }
+    odb::dbBPin_destroy [lindex $pins 0]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+    $pin setPlacementStatus PLACED
+    incr snapped
+}
+puts "pins on tracks: $snapped moved to the nearest track of their layer"
+
+# Port budgets follow the tree, so the constraints are read again once parasitics exist.
+read_constraints constraints/ems_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/ems_func.sdc
+
+# Global route
+# The router stops with an error on any overflow that its congestion iterations leave. The
+# overflow is then written out by layer and by area, and the stage stops before detailed routing.
+# An iteration takes one to two minutes on the top, so the stage allows 20 of them.
+file delete -force $reports/route_congestion.rpt
+utl::teeStringBegin
+set failed [catch {global_route -congestion_iterations 20 -congestion_report_file $reports/route_congestion.rpt -verbose} message]
+set log [utl::teeStringEnd]
+write_overflow $reports/route_overflow.txt $log $reports/route_congestion.rpt
+if {$failed} {
+    write_db $build_dir/route_congested.odb
+    error "global routing left overflow, see $reports/route_overflow.txt: $message"
+}
+estimate_parasitics -global_routing
+write_metrics $reports/groute_metrics_before_repair.txt
+
+# Repair on global-route parasitics
+# The scan controls are freed for the electrical repair, as at placement.
+set setup_margin 10
+set hold_margin 10
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/groute_setup_$corner.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack -digits 1 > $reports/groute_hold_$corner.txt
+}
+write_clock_report $reports/groute_clock.txt [top_port_registers]
+write_metrics $reports/groute_metrics.txt
+
+# Antennas
+# The kit's technology LEF has no antenna rules and its library no diode, so the check only
+# guards against a change of kit.
+if {[check_antennas -report_file $reports/groute_antennas.txt]} {
+    error "antenna violations after global routing, see $reports/groute_antennas.txt"
+}
+
+# The repaired, globally routed database is the detailed router's input, and it can be retried from it.
+write_db $build_dir/groute.odb
