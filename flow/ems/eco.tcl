@@ -2,7 +2,8 @@
 # what changed. ECO_MODE=shift repairs hold in the scan shift mode, on route.odb, and writes
 # eco_shift.odb; ECO_MODE=func repairs setup and hold in the functional mode on that, and writes
 # eco.odb. One mode a session, since the two constraint files cannot be unloaded from each other.
-# Where a mode already meets its margins, the database passes through unchanged.
+# Where a mode already meets its margins, or routing.tcl holds the repair back, the database passes
+# through unchanged.
 source flow/common.tcl
 source flow/ems/settings.tcl
 source flow/ems/reports.tcl
@@ -64,10 +65,16 @@ foreach corner {SS FF} {
 if {$mode eq "func" && [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $setup_margin} {
     set needed 1
 }
-if {!$needed} {
-    puts "eco $mode: timing meets its margins, the database passes unchanged"
+if {$needed && !$eco_repair} {
+    puts "eco $mode: timing misses its margins, but routing.tcl holds the ECO repair back; the database passes unchanged"
+}
+if {!$needed || !$eco_repair} {
+    if {!$needed} {
+        puts "eco $mode: timing meets its margins, the database passes unchanged"
+    }
+    # A copy of the file, since extraction has dropped the router's patches from the loaded database.
     write_metrics $reports/eco_${mode}_metrics.txt
-    write_db $build_dir/$target_db.odb
+    file copy -force $build_dir/$source_db.odb $build_dir/$target_db.odb
     exit
 }
 
