@@ -20,6 +20,28 @@ set_layers $top_routing_layer
 # time, while the lane's pin timing relies on it, so the lanes would read about 150 ps short.
 set_propagated_clock [get_clocks rx_clk*]
 
+# Crossbar density cap
+# The crossbar's return logic for all eight ports gathers below the middle of the bank field,
+# where the banks' read words come down. Placed at the global density there, it held about half
+# of the rows, but global routing needed all of M2 to M4 over it, and two passes of detailed
+# routing left 77% of their 23,074 violations in x 100 to 180 um, y 140 to 180 um (run
+# ems_route_05). A partial blockage caps the cells at 30% of the rows over x 95 to 185 um, from
+# 3 um above the partitions to the bank field, for global placement only: the detailed placer
+# would take it as a full blockage. On the placed top it took the busiest 10 um squares from
+# 118% of the M2 tracks to 105%, and from 100% and 95% of M3 and M4 to 91% and 84%, with setup
+# still met (run ems_place_13).
+set crossbar_box [list 95.0 [expr {$south_gap + $port_height + 3.0}] 185.0 $field_bottom]
+create_blockage -region $crossbar_box -max_density 30
+set crossbar_cap {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 30.0} {
+        lappend crossbar_cap $blockage
+    }
+}
+if {[llength $crossbar_cap] != 1} {
+    error "expected one crossbar density cap, found [llength $crossbar_cap]"
+}
+
 # First placement, and the top's chains stitched along it
 global_placement -density $place_density
 source flow/ems_port/scan_stitch.tcl
@@ -124,6 +146,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach flop $output_bits {
     $flop setPlacementStatus PLACED
 }
+odb::dbBlockage_destroy $crossbar_cap
 
 # Electrical and setup repair, legal placement
 # repair_design passes over nets that case analysis holds constant, so the scan controls are
