@@ -27,3 +27,7 @@ ems_cts_05,ems,cts,14.8,0.0,4.9,,,10289.6,68356,eebf1cd
 ems_cts_06,ems,cts,15.1,0.0,6.6,,,10263.2,67969,a76eb9c
 ems_route_02,ems,groute,-305.7,-14529.2,1.3,0,,10428.7,69182,eebf1cd
 ems_route_04,ems,groute,-75.8,-316.4,-13.8,0,,10441.0,69374,721c677
+ems_route_05,ems,route,-126.7,-2362.8,-11.4,0,23074,10441.0,69374,8656083
+ems_signoff_01,ems,signoff,-126.7,-2362.8,-264.1,0,23074,10441.0,69374,8656083
+ems_place_13,ems,place,0.0,0.0,11.7,0,,9841.9,58468,8656083
+ems_route_06,ems,route,-106.2,-3645.6,-10.6,0,13790,10416.1,68430,ce14243

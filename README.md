@@ -12,6 +12,8 @@ read arbitration, the read crossbar and the register ring node; the partition
 
 ![ems placed (run ems_place_11)](doc/images/ems_place.png)
 
+![ems routed, unclean (run ems_route_06)](doc/images/ems_final.png)
+
 ## Targets and results
 
 Figures come from the runs named, on the commit given. They are at the SS
@@ -26,6 +28,8 @@ every figure that involves it is an estimate.
 | Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_signoff_01`, d5210bf |
 | `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst, hold +9.8 ps with ideal core clock | `ems_place_12`, e095619 |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +15.1 ps SS, hold +14.1 ps SS and +6.6 ps FF (placement parasitics) | `ems_cts_02` tree 06, a76eb9c |
+| Detailed routing of `ems` | no violation | **13,790** after two passes with the crossbar density cap (23,074 without it); sign-off run on the route without it: SIGNOFF FAIL | `ems_route_06`, ce14243; `ems_route_05`, `ems_signoff_01`, 8656083 |
+| `core_clk` at SS and FF, `ems` routed and extracted (unclean route) | slack >= 0 | **setup -106.2 ps at SS**, +194.9 ps at FF; **hold +2.9 ps at SS, -10.6 ps at FF**; sign-off on route 05: setup -126.7 ps, hold -9.6 ps FF, shift hold -264.1 ps | `ems_route_06`; `ems_signoff_01` |
 | Global routing of `ems` | no overflow | 0 after the clock tree; after repair on global-route parasitics **setup -75.8 ps at SS**, +121.6 ps at FF, **hold -0.1 ps at SS and -13.8 ps at FF** | `ems_route_04`, 721c677 on tree 06 |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003** (a listed miss) | bench `random_handles` and probe, 724f9b4 |
@@ -33,11 +37,11 @@ every figure that involves it is an estimate.
 | Lane clock-to-data spread | <= 60 ps | 58.1 ps at SS, 34.3 ps at FF (`ems_port` alone, extracted, the partition's own report) | `ems_port_signoff_01`, d5210bf |
 | Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass flat at SS and FF: setup +63.4 ps worst (SS, falling edge), hold +233 ps worst; spread 58.2 ps SS, 38.2 ps FF (estimate for the top's part) | `ems_flat_01`, 0ccd3a8 |
 | `rx_clk` insertion | <= 350 ps | 202.0 ps at SS (`ems_port`, extracted) | `ems_port_signoff_01`, d5210bf |
-| `core_clk` insertion, across both levels | <= 595 ps | 479.0 ps at SS, 330.9 ps at FF (tree-stage estimate, placement parasitics); 518.3 ps at SS, 354.5 ps at FF on global-route parasitics | `ems_cts_02` tree 06, `ems_route_04` |
-| `core_clk` skew across levels | <= 100 ps | 83.5 ps at SS, 79.0 ps at FF (same estimate); 87.7 ps at SS, 70.3 ps at FF on global-route parasitics | `ems_cts_02` tree 06, `ems_route_04` |
-| Port registers from the mean | <= 35 ps (flat) | -20.6 ps at SS, +20.4 ps at FF (same estimate); **-41.0 ps** at SS and **+37.9 ps** at FF on global-route parasitics; `ems_port` alone 9.7 and 12.9 ps | `ems_cts_02` tree 06, `ems_route_04`, `ems_port_signoff_01` |
-| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 1.4% after the tree, 2.1% after global-route repair | `ems_port_signoff_01`, `ems_cts_02` tree 06, `ems_route_04` |
-| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); top not run | `ems_port_signoff_01` |
+| `core_clk` insertion, across both levels | <= 595 ps | flat, routed top (route 05): 509.4 ps at SS, 352.1 ps at FF; 479.0 ps at SS after the tree (placement parasitics) | `ems_flat_03` (in `ems_signoff_01`), `ems_cts_02` tree 06 |
+| `core_clk` skew across levels | <= 100 ps | flat, routed top (route 05): 87.8 ps at SS, 68.3 ps at FF; route 06 top report 84.1 and 66.9 ps | `ems_flat_03`, `ems_route_06` |
+| Port registers from the mean | <= 35 ps (flat) | flat, routed top (route 05): **-51.6 ps at SS**, -33.4 ps at FF; route 06: -23.4 ps SS, +18.9 ps FF on global-route parasitics, **-49.3 ps SS**, -25.0 ps FF extracted; `ems_port` alone 9.7 and 12.9 ps | `ems_flat_03`, `ems_route_06`, `ems_port_signoff_01` |
+| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 1.9% routed | `ems_port_signoff_01`, `ems_route_06` |
+| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); **top 3.63% VDD, 3.20% VSS** at the 260 bump sites, so the sum is **3.73%** | `ems_port_signoff_01`, `ems_signoff_01` |
 | Cells, `ems` | estimate 19,000, ceiling 38,000 | 48,084 at synthesis, 57,827 placed, 67,969 after the tree | `ems_place_12`, `ems_cts_02` tree 06 |
 | Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
 | Partition outline | 58% at start | 36.2 x 121.0 um, 59.6% placed, 65.8% routed | `ems_port_signoff_01` |
@@ -49,10 +53,14 @@ every figure that involves it is an estimate.
 `ems_port` is signed off: the whole `signoff run` gave SIGNOFF PASS on its
 routed database (run `ems_port_signoff_01`, commit d5210bf), and again, with
 the same figures, in a fresh clone of this repository at b9f2450 and at
-50feea7, whose partition files are unchanged since d5210bf. The top is
-placed and has its clock tree; it routes globally without overflow, but its
-detailed route has not converged, so its final views and whole `signoff run`
-do not exist and the design as a whole is not signed off. The RTL is frozen
+50feea7, whose partition files are unchanged since d5210bf. The top has
+been taken through placement, its clock trees, routing and its final views to
+GDS, however dirty, and `signoff run` has run whole on it once: SIGNOFF FAIL,
+20 checks passed, and every miss stands in `signoff/pending` (run
+`ems_signoff_01`, commit 8656083, on route 05). Its detailed route is not
+clean: two router passes leave 13,790 violations with the crossbar density
+cap of commit ce14243 (`ems_route_06`), against 23,074 without it
+(`ems_route_05`). The design as a whole is not signed off. The RTL is frozen
 at commit 724f9b4 (see the plan, *RTL freeze and outline*).
 
 Closed:
@@ -82,6 +90,12 @@ Closed:
   the port-register spread (20.6 ps) on placement parasitics (`ems_cts_02`).
 - `ems_port` through scan, clock trees, routing, GDS and its views for each
   corner, signed off.
+- The first full pass of the top: scan, clock trees, global and detailed
+  routing (unclean), the ECO stages, fill, final views and GDS with the eight
+  partitions' layout, by `make` (`ems_route_05`, `ems_route_06`), and one
+  whole `signoff run` in both modes at every corner (`ems_signoff_01`), whose
+  every miss stands in `signoff/pending`. Flat timing, the bump sites and the
+  drop figures were taken on it.
 - The project's own checks in CI: the floorplan and scan check of the placed
   partition, the four-state simulation (`make fourstate`) and the scan shift
   simulation of the partition's chains (`make scan-shift`), each with a bad
@@ -91,33 +105,38 @@ Closed:
   drops (`make ir-sum`).
 
 Open:
-- The top's detailed route, ECO stages, final views and GDS, and its whole
-  `signoff run`. Detailed routing first stopped on lane bits in the gap under
-  the partitions (DRT-0255, `ems_route_01`, `ems_route_02`): the south pins
-  sat three pin slots off their partition pins, and on M5 and M7 each net
-  needed a via stack within the partitions' 72 nm pin pitch. The pins now sit
-  straight below their partition pins on M3, every other pin on a track of
-  its layer, and the gap is clear of supply shapes above M2; with that no
-  net stops the router (`ems_route_03`), but two passes leave about 25,000
-  violations, mostly on M2 to M4, and a third barely fewer. 77% of them sit
-  in the middle of the corridor (x 100 to 180 um, y 140 to 180 um), where the
-  crossbar's return logic for all eight ports is packed; spreading the cells
-  there is the next change (`ems_route_04`). `make signoff` has not run to its end from a clean checkout.
-- Top timing on global-route parasitics (`ems_route_04`): setup -75.8 ps at
-  SS on the crossbar's longest reach (bank field east end to port 0's return
-  registers), hold -13.8 ps at FF, after repair. The ECO stages, written to
-  repair on extracted parasitics, have not run on a routed top.
-- The top's tree on global-route parasitics: the partitions' trunk comes out
-  about 80 ps slower than the tree stage estimated and its west half 33 ps
-  slower than its east half, so the port registers sit 41.0 ps (SS) and 37.9
-  ps (FF) from the flat mean against 35 (skew 87.7 ps passes). On placement
-  parasitics tree 06 meets both.
-- Scan shift hold at the top: up to 186.3 ps short on 37 endpoints (ring
-  outputs, a synchronizer's first stage, the core reset synchronizer) on
-  placement parasitics. The shift ECO stage repairs it (a trial on the
-  route 02 database added 765 hold buffers for 255 endpoints with a margin of
-  8 ps) and has not run on a routed top.
-- The sum of the two levels' IR drops: the top's drop has not been analysed.
+- The top's detailed route. Two passes of the router are all the flow runs
+  for now (`routing.tcl`), and it goes on to GDS with what is left. Without a
+  density cap, 77% of the 23,074 violations sat in the middle of the corridor,
+  where the crossbar's return logic for all eight ports is packed and global
+  routing filled M2 to M4 (`ems_route_05`). Capping that logic at 30% of the
+  rows during global placement (`ems_place_13`) brought the violations to
+  13,790, now mostly in the gap between the two bank rows and at the cap's
+  east flank (`ems_route_06`). The sign-off's drc, lvs (498 shorts) and
+  routing checks fail on the unclean route (`ems_signoff_01`).
+- The ECO stages copy the database through while the route is unclean: on it
+  the router's ECO pass took up the whole top (3.47 million violations,
+  43 GB) instead of the changed nets. Timing is therefore unrepaired on
+  extracted parasitics. Route 06: setup -106.2 ps at SS, hold -10.6 ps at FF;
+  shift-mode hold -234.4 ps at SS (ring data into core registers, ring
+  outputs, reset synchronizers). The sign-off run on route 05 lists the same
+  kinds (`ems_signoff_01`).
+- Flat timing on the routed top (route 05, `ems_flat_03`): insertion, skew
+  and all eight lanes pass, the port registers sit 51.6 ps from the flat mean
+  at SS (limit 35). On route 06 the check stops before any figure, since six
+  clock nets have no parasitics in the final SPEF.
+- The top's static IR drop is 3.63% on VDD and 3.20% on VSS against its
+  1.5%, worst in the bank field's west half, so the sum of both levels is
+  3.73% against 2.5% (`ems_signoff_01`).
+- Sign-off's electrical check: 376 lane and release ports go straight to
+  their partition's pins, whose own port buffers sit inside the partition,
+  since buffers at the top crowded the 4 um gap and stopped the router
+  (`ems_route_01`, `ems_route_02`); clock-pin slew 146.9 ps at TT on two bank
+  12 registers (limit 60).
+- The top's whole run is not yet recorded in `runs/signoff.csv`. Its
+  clock-domain crossings were listed after it (commit dcbbfa8), and
+  `--only crossings` then passed. `make signoff` has not run to its end from
+  a clean checkout.
 - The nominee register took the plan's spare latency cycle: a read takes 7
   cycles to the return register, where the specification counts, and 8 to
   the partition response register, so no cycle is left for a repeater stage.
