@@ -521,6 +521,30 @@ dict for {leaf mean} $means {
 }
 puts "late leaves: $moved of $late_leaves hung on an earlier net"
 
+# Buffers left without a load
+# A leaf can take the last load off a tree buffer when it moves. Route 06's tree had six such buffers,
+# whose output nets were never routed and had no parasitics, so flat timing stopped on them. They go,
+# and so does any buffer above that they leave without a load.
+set unloaded 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr unloaded
+        set again 1
+    }
+}
+puts "tree buffers left without a load: $unloaded removed"
+
 # Early leaves
 # Gate copies with one or two registers, and leaves that hang higher in the tree than the rest,
 # run up to 70 ps ahead of the others. A leaf driver whose registers sit more than leaf_tolerance
