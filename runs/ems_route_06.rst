@@ -87,5 +87,10 @@ stage wrote the database, DEF, netlist, SPEF, GDS and the layout picture.
 Flat timing stopped before any figure: six clock nets have no parasitics in
 the final SPEF (``clkbuf_6_23_0`` of the register tree and leaves 45 to 48 and
 51 of the core tree), so the check refused to time the design, as it must.
-Their wires have not been read yet; the route's shorts are the first
-suspect. No ``signoff run`` was made on this route.
+Each of them is a clock buffer that drives nothing: the tree stage's
+late-leaf regraft took the last loads off five leaf buffers of the core tree
+and one buffer of the register tree, and the router had no net to route. The
+same six stand in this run's ``cts.odb``. The tree stage now removes such
+buffers after the regraft (commit c8cb8dc); the snippet, run alone on this
+``cts.odb``, removed exactly these six. The stage itself has not been rerun
+with it. No ``signoff run`` was made on this route.

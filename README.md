@@ -123,8 +123,9 @@ Open:
   kinds (`ems_signoff_01`).
 - Flat timing on the routed top (route 05, `ems_flat_03`): insertion, skew
   and all eight lanes pass, the port registers sit 51.6 ps from the flat mean
-  at SS (limit 35). On route 06 the check stops before any figure, since six
-  clock nets have no parasitics in the final SPEF.
+  at SS (limit 35). On route 06 the check stops before any figure: six clock
+  buffers that the tree's regraft left without a load have no routed output
+  net. The tree stage now removes them; it has not been rerun.
 - The top's static IR drop is 3.63% on VDD and 3.20% on VSS against its
   1.5%, worst in the bank field's west half, so the sum of both levels is
   3.73% against 2.5% (`ems_signoff_01`).
