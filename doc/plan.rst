@@ -752,6 +752,12 @@ the west column, the bank channels and the strip east of the bank field. The
 densest part is the corridor under the bank field, where the request queues,
 allocator, return buffers and return registers of all eight ports fill about half
 of it (estimate).
+Half of the rows was still too much for the wires there: global routing filled
+M2 to M4 over the crossbar's return logic, and detailed routing left most of
+its violations in that spot (run record ``ems_route_05``). Global placement
+therefore caps the cells at 30% of the rows over x 95 to 185 um, between the
+partitions and the bank field, which spreads the return logic along the
+corridor (run records ``ems_place_13`` and ``ems_route_06``).
 
 Core clock insertion
 ~~~~~~~~~~~~~~~~~~~~
