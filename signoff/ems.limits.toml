@@ -101,3 +101,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 2.0
+
+# Random handles, the same load
+[[goal]]
+figure = "bench_cycles_per_vector_random"
+max = 2.0
+
+# Outline, fixed at RTL freeze: the L's bounding box is 384.642 x 383.130 um (147,368 um2).
+# The goal leaves about 1% for a band of port buffers along the south edge.
+[[goal]]
+figure = "die_area_um2"
+max = 149000

@@ -34,3 +34,17 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Throughput: one header vector every two core cycles, with handles in order and at random.
+[[goal]]
+figure = "bench_cycles_per_vector"
+max = 2.0
+
+[[goal]]
+figure = "bench_cycles_per_vector_random"
+max = 2.0
+
+# Outline, fixed at RTL freeze: 36.126 x 120.960 um (4,370 um2), placed at 58% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4400
