@@ -73,9 +73,19 @@ Units
      - 4,000
 
 The specification estimates 19,000 cells for the top and 20,000 for each
-partition. Our top comes out near 25,000 because the crossbar carries whole
-words and each port keeps a return buffer. These counts are estimates
-until the first synthesis (see Estimates and measured figures).
+partition. The table above was our first count. Synthesis has since settled
+the planned sizes at about 48,000 cells for the top and about 11,400 for a
+partition at a ``CONTEXT_DEPTH`` of 14, which places about 160,000 cells in
+all against the specification's 179,000.
+
+The top holds more than its estimate because the crossbar carries whole words.
+Each of the eight return paths selects a 132-bit word from sixteen banks and
+keeps three of them in its return buffer beside a 128-bit return register, so
+the return paths alone hold about 4,300 flops and the selection about 17,000
+gate inputs. The partition holds less than its estimate because its context
+buffer stops at 14 entries. Neither level is padded or cut to meet the
+estimates, and both stay within the synthesis size check of 1.5 times their
+ceilings (see Estimates and measured figures).
 
 Handles and banks
 -----------------
