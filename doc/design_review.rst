@@ -420,9 +420,11 @@ push, and a queue without the handle compare.
        queue this happened in about one sit-out in eight. The check predates
        the nominee register, which kept it.
      - minor
-     - Open
-     - None. The probe does not count sit-outs that leave a port without a
-       nominee.
+     - Open. Reading the next cycle's blocked bits removes every such
+       sit-out but moves the lost slots to other seeds (4 of 300 against 7),
+       so the RTL stays frozen and the throughput miss stays listed.
+     - Probe seeds 1 to 300 and six long runs on both versions,
+       ``ems_probe_01``
 
 Review of the taller outline and its clocking
 ---------------------------------------------

@@ -32,7 +32,7 @@ every figure that involves it is an estimate.
 | `core_clk` at SS and FF, `ems` routed and extracted (unclean route) | slack >= 0 | sign-off: **setup -97.5 ps at SS** (230 endpoints), **hold -7.5 ps at FF** (29), **shift hold -241.2 ps at SS** (969), shift output hold -182.1 ps, shift removal -63.7 ps | `ems_signoff_02`, bce38cc |
 | Global routing of `ems` | no overflow | **1** (one M6 square at bank 9), left to the detailed router; setup repair on global-route parasitics reached -10.5 ps at SS, but after hold repair, legalization and the incremental global route the stage ends at **setup -283.7 ps at SS**, -36.6 ps at FF, hold +24.9 ps at SS and -0.2 ps at FF (cause not yet found) | `ems_route_07`, 4ce8d02 |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
-| Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003** (a listed miss) | bench `random_handles` and probe, 724f9b4 |
+| Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003**, and 7 of seeds 1 to 300 lose one slot (a listed miss) | bench `random_handles` and probe, 724f9b4; `ems_probe_01` |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
 | Lane clock-to-data spread | <= 60 ps | 58.1 ps at SS, 34.3 ps at FF (`ems_port` alone, extracted, the partition's own report) | `ems_port_signoff_01`, d5210bf |
 | Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass flat on the routed top at SS and FF: setup +87.0 ps worst (SS, falling edge), hold +219.6 ps worst; spread 58.3 ps SS | `ems_signoff_02` (flat timing), bce38cc |
@@ -177,14 +177,18 @@ Open:
   `CONTEXT_DEPTH` 14, the largest allowed, has no entry of margin left over
   the probe's runs.
 - Throughput with random handles: probe seed 26 loses one return slot to
-  round-robin and reads 2.0003 cycles per vector (the earlier queue lost one on
-  seed 15 instead); the other seeds from 1 to 45 read 2.0000. `make probe` runs
-  both seeds and fails on them, and the miss stands in `signoff/pending`.
+  round-robin and reads 2.0003 cycles per vector. Over seeds 1 to 300, seven
+  seeds lose one slot each, when two critical ports move in step over the same
+  banks or a bank is hot. Three attempts have not closed it; the last, a fix of
+  review finding B8, moved the losses to four other seeds and was not adopted
+  (`ems_probe_01`). `make probe` runs seeds 15 and 26 and fails on seed 26, and
+  the miss stands in `signoff/pending`.
 - The Murphi bank pipeline model still checks four credits, a two-entry buffer
   and oldest-only nomination in the allocation cycle, not the need-class
   allocation or the registered nomination.
 - Review finding B8: a critical port's sit-out reads blocked bits a cycle old,
-  so a port can be left without a nominee for a cycle.
+  so a port can be left without a nominee for a cycle. The fix is known and
+  does not raise throughput (`ems_probe_01`), so the RTL keeps the old check.
 - Mutant survivors at `ems`: two changes to the sit-out and hold rules that only
   reorder grants, a write-pointer synchronizer's reset that a reset of the
   specified length hides, a context buffer flag's reset, and a skid-buffer
