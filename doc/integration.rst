@@ -2,57 +2,107 @@ Rugao-EMS integration notes
 ===========================
 
 Rugao-EMS is placed once in each egress slice as a hard block with an L-shaped
-outline of 384.6 x 383.1 um. The egress pipeline that takes the header vectors
-sits in the notch at the north-east corner, 153.8 x 191.4 um, which the block leaves free of cells, routes and
-power. Ports, registers, ring frames and resets are specified in *Rugao-EMS
-interface*. These notes cover what the chip must provide and respect around the
+outline. The egress pipeline that takes the header vectors sits in the notch at
+the north-east corner. Ports, registers, ring frames and resets are specified
+in *Rugao-EMS interface*, and the floorplan is derived in *Rugao-EMS plan*,
+Floorplan. These notes give what the chip must provide and respect around the
 block.
+
+The partition ``ems_port`` is signed off (run ``ems_port_signoff_01``). The top
+``ems`` is not signed off, because its detailed route is still unclean (run
+``ems_signoff_02``), and every figure of the top below comes from that route.
+The SRAM macro has a typical Liberty view only, and the figures that rest on it
+are marked as estimates.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Placement
+   * - ``ems``
+     - Bounding box 384.642 x 383.130 um (147,368 um\ :sup:`2`) from the
+       origin. The notch runs from (230.796, 191.700) to the north-east
+       corner, 153.846 x 191.430 um.
+     - Routes on M1 to M7. The notch is kept free of cells, routes and power
+       on every layer.
+   * - ``ems_port``
+     - 36.126 x 120.960 um
+     - Eight copies in one row, 4.032 um above the south edge, ``u_portK``
+       from x = 6.912 + 47.808K um, with channels of 11.682 um (run
+       ``ems_place_12``). Routes on M1 to M6.
+
+The height can grow by about 4 um for a band of port buffers along the south
+edge. The die-area goal of the limits (149,000 um\ :sup:`2`) allows a height of
+up to about 387.4 um at this width. The band is not yet in the layout, so the
+figures above and the pin positions below are those of the present outline.
 
 Pins
 ----
 
 Pins are listed from south to north on vertical edges and from west to east on
-horizontal ones. Buses run from bit 0 upward in that direction.
+horizontal ones, and buses run from bit 0 upward in that direction. The
+floorplan spreads each group evenly over its stretch in this order, and the
+global route stage then moves each pin along its edge onto the nearest track of
+its layer.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Stretch
+     - Stretch (um)
+     - Layers
      - Pins in order
    * - West
-     - At the height of the corridor, about y = 126 to 174 um
-     - ``core_rst_n``, ``core_clk``, ``scan_clk``, ``scan_mode``, ``scan_en``,
-       ``scan_in[39:0]``, ``scan_out[39:0]``
+     - y = 126.0 to 174.0, beside the corridor
+     - M4, M6 alternating
+     - ``core_rst_n``, ``core_clk``, ``scan_clk``, ``scan_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
    * - West
-     - Beside the bank field, about y = 176 to 382 um
+     - y = 176.0 to 382.1, beside the bank field
+     - M4, M6 alternating
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
-       ``ring_out_valid``, ``ring_out_data``, then write ports 0, 1, 2 and 3,
-       each as ``wr_validP``, ``wr_handleP``, ``wr_contextP``
+       ``ring_out_valid``, ``ring_out_data``, then write ports 0 to 3, each as
+       ``wr_validP``, ``wr_handleP``, ``wr_contextP``
    * - South
-     - Under ``u_portK``, about x = 5 + 48K to 43 + 48K um
-     - Each pin straight below the partition pin that it serves, in the
-       partition's order: ``rx_rst_nK``, ``rel_handleK`` bits 4, 8 and 2,
-       ``rx_dataK[15:0]``, ``rx_clkK``, ``rx_dataK[31:16]``, ``rx_validK``,
-       ``rel_handleK`` bits 9, 7 and 5, ``rel_validK``, ``rel_handleK`` bits 3,
-       11, 1, 6, 0 and 10
+     - Under each ``u_portK``
+     - M3
+     - Lane K and release K, 48 pins (below)
    * - Notch, west edge
-     - x = 230.8 um, y = 192 to 383 um
-     - Header vector ports 0, 1, 2 and 3, each as ``hv_validK``, ``hv_readyK``,
+     - x = 230.796, y = 192.7 to 382.1
+     - M4, M6 alternating
+     - Header vector ports 0 to 3, each as ``hv_validK``, ``hv_readyK``,
        ``hv_dataK``
    * - Notch, south edge
-     - y = 191.7 um, x = 231 to 385 um
-     - Header vector ports 4, 5, 6 and 7, each as ``hv_validK``, ``hv_readyK``,
+     - y = 191.7, x = 231.8 to 383.6
+     - M5, M7 alternating
+     - Header vector ports 4 to 7, each as ``hv_validK``, ``hv_readyK``,
        ``hv_dataK``
 
-Port 0's header vector is the southmost on the notch's west edge because its
-partition is the farthest from the notch, which keeps its ``hv_ready`` wire
-short enough for the 290 ps budget. The lane and release pins sit 4 um below
-their partition, each at the x of its partition pin, so that no wire jogs in
-the gap, and each lane's clock sits among its data pins. Pins on the west and notch west edges use M4
-and M6, those on the notch south edge M5 and M7, and the lane and release
-pins on the south edge M3, the layer of the partition pins above them. Every
-pin sits on a routing track of its layer.
+Port 0's header vector takes the lowest pins on the notch's west edge because
+its partition is the farthest from the notch, which keeps its ``hv_ready`` wire
+short enough for the 290 ps budget.
+
+Each lane and release pin of the top stands 4 um straight below the partition
+pin that it serves, so the south edge follows the partition's own south-edge
+order. The lane's 32 data bits and valid form one group with ``rx_clk`` in the
+middle, from west to east ``rx_data[0]`` to ``rx_data[15]``, ``rx_clk``,
+``rx_data[16]`` to ``rx_data[31]`` and ``rx_valid``. The pin placer puts
+``rx_rst_n``, ``rel_valid`` and ``rel_handle`` beside that group, and places the
+partition's pins again after its global placement, so their order is made by
+the build and is not repeated here. ``make ems_port-place`` writes it into
+``build/ems_port/place.odb``, from which it reaches the partition's abstract
+(``build/ems_port/ems_port.lef``, from ``make ems_port-abstract``). The top's
+final DEF (``build/ems/final.def``, PINS section, from ``make ems-final``)
+holds every top pin at its final place and layer.
+
+Inside the partition the south edge carries the lane, its reset and the
+release, and the north edge carries ``core_clk`` (at its centre),
+``core_rst_n`` and the request, response, configuration, event and header
+vector pins, all on M3. The scan pins are on its west edge on M4.
 
 Clocks
 ------
@@ -62,94 +112,319 @@ Clocks
 
    * - Clock
      - Pin
-     - What the chip must match
-   * - ``core_clk``
+     - What the chip must provide
+   * - ``core_clk``, 1.2 GHz
      - West
-     - Insertion inside the block is at most 595 ps, the neighbours' figure,
-       so the chip tree can drive this pin at the same arrival as the
-       neighbours' clock pins. The measured insertion at SS and FF comes with
-       the hand-off views.
-   * - ``rx_clkK``
+     - A pin arrival at which the block's registers, at the mean insertion
+       below, are clocked together with the neighbours' registers. The
+       insertion stays within the 595 ps that the neighbours are built to.
+   * - ``rx_clkK``, 600 MHz DDR
      - South, among lane K's data
-     - Route the clock and its 33 data and valid bits as one group, so each bit
-       is valid from 280 ps before to 280 ps after each clock edge at the
-       block's pins. Insertion inside the block (at most 350 ps) needs no
-       matching.
-   * - ``ring_clk``
+     - The clock and its 33 data and valid bits routed as one group, so that
+       each bit is valid from 280 ps before to 280 ps after each clock edge at
+       the block's pins. The insertion inside the block needs no matching.
+   * - ``ring_clk``, 250 MHz
      - West
-     - Asynchronous, nothing to match
-   * - ``scan_clk``
+     - Asynchronous to ``core_clk``. The ring ports count from the mean
+       arrival at the ring registers.
+   * - ``scan_clk``, 100 MHz
      - West
-     - Shift only, nothing to match
+     - Shift mode only
 
-Core-side port budgets count from the mean clock arrival at the block's
-registers, as for the neighbours. ``rx_clkK`` must keep running while
-``rx_rst_nK`` is low, because the lane reset is sampled by that clock.
+The top's tree is balanced so that its registers arrive with the partitions'.
+Its target is the arrival at each partition's clock pin plus the routed
+partition's mean insertion from that pin, which the flow measures on the
+partition's netlist and extracted parasitics with the pin driven as the top's
+tree drives it. Flat timing then measures both levels together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Limit
+     - Run
+   * - Partition insertion from its ``core_clk`` pin, mean
+     - 150.3
+     - 88.2
+     -
+     - ``ems_cts_02``
+   * - ``core_clk`` insertion from the block's pin, min / mean / max
+       (estimate)
+     - 399.5 / 438.9 / 481.0
+     - 266.2 / 286.5 / 323.2
+     - 595 max
+     - ``ems_signoff_02``
+   * - ``core_clk`` skew across both levels (estimate)
+     - 81.5
+     - 57.0
+     - 100
+     - ``ems_signoff_02``
+   * - Port registers, farthest from the flat mean (estimate)
+     - **-38.8**
+     - -19.2
+     - 35
+     - ``ems_signoff_02``
+   * - ``rx_clk`` insertion, worst of eight lanes
+     - 203.8
+     - 126.0
+     - 350
+     - ``ems_signoff_02`` (SS), ``ems_signoff_01`` (FF)
+   * - Lane clock-to-data spread, worst of eight lanes
+     - 58.3
+     - 38.1
+     - 60
+     - ``ems_signoff_02`` (SS), ``ems_signoff_01`` (FF)
+   * - ``ring_clk`` registers, mean
+     - about 140
+     - about 78
+     -
+     - ``ems_route_07`` (route 06's tree)
+
+The ``core_clk`` figures of the top are estimates because the sixteen bank
+clock pins and the banks' timing arcs come from the typical view at every
+corner. The port register farthest from the mean (``wi_context`` of write
+port 2, 38.8 ps early at SS) misses the 35 ps that keeps the two levels'
+budgets in step, and stands open with the top's route. The tree of run
+``ems_route_07`` delays the ring tree's root to the core registers' mean
+(427.6 ps at SS, 248.6 ps at FF, placement parasitics) to fix hold in the
+shift mode. That tree has not been routed, and with it the ring ports will
+count from the later mean.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block. On ``core_clk`` and ``ring_clk``
+it counts from the mean clock arrival at the block's registers, so the chip
+times its side from the block's pin arrival plus the mean insertion above.
+The lane is timed at the pins against its forwarded clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - Notice lanes
+     - ``rx_dataK``, ``rx_validK``
+     - ``rx_clkK``, both edges
+     - Valid from 280 ps before to 280 ps after each edge (input delay
+       553.3 ps max, 280 ps min)
+     - 3 ns
+   * - Context writes
+     - ``wr_*``
+     - ``core_clk``
+     - Input 415 ps max, 0 min
+     - 3 ns
+   * - Handle release
+     - ``rel_*``
+     - ``core_clk``
+     - Output 460 ps max, 0 min
+     - 3 ns
+   * - Header vectors
+     - ``hv_validK``, ``hv_dataK``
+     - ``core_clk``
+     - Output 290 ps max, 0 min
+     - 3 ns
+   * - Header vector ready
+     - ``hv_readyK``
+     - ``core_clk``
+     - Input 290 ps max, 0 min
+     - 3 ns
+   * - Register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - Input and output 1.8 ns max, 0 min
+     - 3 ns
+   * - Resets
+     - ``core_rst_n``, ``ring_rst_n``, ``rx_rst_nK``
+     - none
+     - Asynchronous, no budget outside the block
+     - 3 ns
+   * - Scan data
+     - ``scan_in``, ``scan_out``
+     - Its chain's clock
+     - 250 ps, chains held
+     - 3 ns on ``scan_clk``
+   * - Scan controls
+     - ``scan_mode``, ``scan_en``
+     - static
+     - Both held at 0
+     - Both held at 1
+
+The constraints take a setup uncertainty of 25 ps on ``core_clk`` and
+``rx_clk``, 120 ps on ``ring_clk`` and 300 ps on ``scan_clk``, a hold
+uncertainty of 8 ps, a flat 5% derate (10% on the banks), a BUFx4_ASAP7_75t_R
+driving every input and 5 fF on every output. In the functional mode a scan
+chain's ports are timed against the clock it runs on, ``rx_clkK`` for chain
+4K, ``ring_clk`` for chain 39 and ``core_clk`` for the rest.
+
+In run ``ems_signoff_01`` ``hv_data2[150]`` missed its output budget by 15.0 ps
+at SS. The worst paths of run ``ems_signoff_02`` lie inside the block, and its
+record does not list the port paths, so whether every port meets its budget is
+open until the top routes clean.
+
+Resets
+------
+
+Each reset is asynchronous and active low, and is released through a
+synchronizer in the block. A reset must stay low for at least four cycles of
+each clock that it reaches, and every clock must keep running meanwhile.
+``rx_clkK`` must run during a core reset too, because the lane FIFO's write
+pointer is reset in that clock. No port accepts a transfer while a reset behind
+it is low. A transfer is counted at the rising edge that samples it, edge 1
+being the first rising edge of the port's clock after the reset has risen, and
+the senders may start at the fourth edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+     - Port
+     - Senders start at
+     - RTL takes from
+   * - ``core_rst_n``
+     - Resets the core logic of the top and of every partition, the registers
+       and counters, and both pointers of every lane FIFO. Notices in the
+       FIFOs and reads in flight are lost and never released. Writes still in
+       the write pipeline are lost, and words already in the banks are kept.
+       ``rel_valid`` and ``hv_valid`` stay low. A ring access taken meanwhile
+       is carried out after the reset.
+     - Context writes
+     - 4th ``core_clk`` edge
+     - 3rd
+   * -
+     -
+     - Notice lanes
+     - 4th ``rx_clkK`` edge
+     - 2nd
+   * - ``rx_rst_nK``
+     - Resets lane K's capture and framing only, from the third ``rx_clkK``
+       rising edge after it falls. Notices already captured and those in the
+       FIFO are read and released as usual.
+     - Notice lane K
+     - 4th ``rx_clkK`` edge
+     - 3rd
+   * - ``ring_rst_n``
+     - Resets the ring node only. Words passing through it and an access in
+       progress are lost, and no response is sent. Registers, counters and
+       traffic are untouched.
+     - Register ring (a frame's header word)
+     - 4th ``ring_clk`` edge
+     - 3rd
+
+The fourth edge is the one that the testbench uses after each reset, in mid
+traffic (runs ``core_reset``, ``lane_reset``, ``lane_reset_full`` and
+``ring_reset`` of the bench check, passed in ``ems_signoff_02``). The last
+column follows from the RTL, where each reset leaves its two-flop synchronizer
+at the second edge and the first input register then samples at the next one.
+A notice after a core reset is taken one edge earlier, because the lane's
+capture register is not reset by it and only the FIFO's write pointer waits
+for the synchronizer. We checked the column with a short Icarus simulation of
+the frozen RTL that presents one transfer at edge 1 to 5 after each reset and
+looks for its effect (a write by the context that a later read returns, a
+notice by its release and header vector, a ring read by its response). That
+simulation is not part of the bench. The margin of an edge is not part of the
+interface, and senders must not rely on it.
 
 Power
 -----
 
 The block uses M8 and M9 for power only and expects the chip's bumps above it.
-Its IR analysis assumes one VDD and one VSS bump site in every cell of a 50 um
-grid that starts at the block's origin, 52 cells of the L in all, each site a
-16 um pad on an M9 strap of its net. In a cell that the notch or an edge cuts,
-the two pads sit in the part of the cell that lies in the L, side by side, or one
-above the other where that part is less than 32 um wide. The analysed feed points
-are listed in ``signoff/ems_power.toml``. Each SRAM is taken at 3.0 mW, 48 mW
-for the sixteen. The drop is budgeted at 1.5% of the supply in the top and 1.0%
-in the partitions, 2.5% in all. The partition's share is met (0.10% at its
-pins); the top's has not been analysed yet. A sparser bump map, or SRAMs that
-draw more, needs the top's share checked again.
+Its drop analysis assumes one VDD and one VSS bump site in every cell of a
+50 um grid that starts at the block's origin, 52 cells of the L in all. Each
+site is a 16 um pad on an M9 strap of its net, fed at five points along the
+strap, 260 feed points for each net. In a cell that the notch or an edge cuts,
+the two pads sit in the part of the cell that lies in the L, side by side, or
+one above the other where that part is less than 32 um wide. ``make
+ems-bumps`` computes the sites from the power grid and fails when the
+committed list (``signoff/ems_power.toml``) differs.
 
-Register ring
--------------
+Each SRAM is taken at 3.0 mW, 48 mW for the sixteen. Sign-off adds that to the
+power that the macro's typical view gives, so the top's drop and power are
+estimates. The static drop of 2.5% per rail is shared because the drops of the
+two levels add.
 
-The block is node 1 on the register ring. Its ring ports are on the west edge and
-run on ``ring_clk`` at 250 MHz with 1.8 ns of budget at the input and the output.
+.. list-table::
+   :header-rows: 1
 
-Traffic manager
----------------
+   * - Figure
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - Partition drop, fed at its M6 pins
+     - 1.0%
+     - 0.10%
+     - 0.09%
+     - ``ems_port_signoff_01``
+   * - Top drop at the bump sites, with the earlier grid that was routed
+       (estimate)
+     - 1.5%
+     - **5.60%**
+     - **3.27%**
+     - ``ems_signoff_02``
+   * - Sum of the two levels
+     - 2.5%
+     - **5.70%**
+     - **3.36%**
+     - ``ems_signoff_02``
+   * - Top drop with the present grid, the project's own analysis on an
+       earlier route, not a sign-off figure (estimate)
+     - 1.5%
+     - 0.91%
+     - 1.02%
+     - ``ems_ir_01``
+   * - Power on the workload at SS, whole block (estimate)
+     -
+     - 185.9 mW
+     -
+     - ``ems_signoff_01``
 
-The traffic manager must respect these rules on each port.
+The present grid has not been routed or signed off. A sparser bump map, or
+SRAMs that draw more than 3.0 mW, need the top's share checked again.
 
-- It holds at most 16 notices that it has sent and that have not been released,
-  counting framing errors, which are released too.
+Neighbours
+----------
+
+The traffic manager must respect these rules on each port (*Rugao-EMS
+interface*, Notice lanes and Handle release).
+
+- It holds at most 16 notices that it has sent and that have not been
+  released, counting framing errors, which are released too.
 - It sends a notice only for a handle whose write has been presented, at the
-  latest at the ``rx_clk`` rising edge that carries the notice's first beat.
-- It has at most one unreleased notice for each handle.
-- It sends no notice while ``core_rst_n`` or that lane's ``rx_rst_nK`` is low,
-  and sends the first notice after either rises at the fourth ``rx_clk`` rising
-  edge or later.
+  latest at the ``rx_clk`` rising edge that carries the notice's first beat,
+  and it has at most one unreleased notice for each handle.
 - After a core reset it restarts its count at zero, because notices held in the
   block are lost and never released.
-- It accepts releases in any order, one per cycle and port at most.
+- It accepts releases in any order, at most one per cycle and port.
 
-Ingress pipelines
------------------
-
-Each ingress pipe must respect these rules on its write port.
+Each ingress pipe must respect these rules on its write port (*Rugao-EMS
+interface*, Context writes and Reads against writes).
 
 - Pipe p writes only handles whose bits 11:10 equal p. Other writes are
   dropped and counted.
 - Writes spread over the pipe's four banks, as in-order or random handles do.
-  A pipe that writes one bank in every cycle holds off reads of that bank for as
-  long as it does so.
-- There is no ready. The pipe writes nothing while ``core_rst_n`` is low and
-  resumes at the fourth ``core_clk`` edge after it rises or later.
-- A write that falls between a handle's notice and its release may be read
-  either way, so a new use of a handle is written after the release.
+  A pipe that writes one bank in every cycle holds off reads of that bank for
+  as long as it does so.
+- A handle written within three cycles before a core reset is written again
+  before its next notice.
+- A new use of a handle is written after its release.
 
-Egress pipeline
----------------
+Each header vector port sends one vector every two core cycles at full load.
+``hv_readyK`` goes straight into a register, and ``hv_dataK`` holds
+while ``hv_validK`` is high and ``hv_readyK`` is low.
 
-Each header vector port is a valid/ready pair with 290 ps of budget on
-``hv_validK``, ``hv_dataK`` and ``hv_readyK``. ``hv_readyK`` goes straight into a
-register, and ``hv_dataK`` holds while ``hv_validK`` is high and ``hv_readyK`` is
-low. Each port can send one vector every two core cycles.
+The block is node 1 on the register ring.
 
 Scan
 ----
 
-The 40 scan chains are shifted at up to 100 MHz with ``scan_mode`` and ``scan_en``
-high. Chains 4K to 4K+3 belong to port K, chain 4K being its lane's, and chains
-32 to 39 to the top. In the functional mode both controls are held low.
+The 40 scan chains shift at up to 100 MHz with ``scan_mode`` and ``scan_en``
+high and the lane clocks held low. Chains 4K to 4K+3 belong to port K, chain
+4K being its lane's, and chains 32 to 39 to the top, chain 39 in the ring
+domain. In the functional mode both controls are held low.
