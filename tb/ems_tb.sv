@@ -858,6 +858,10 @@ module ems_tb;
     end
   endfunction
 
+  function automatic bit lane_quiet(int k);
+    return !rx_valid[k] && !bulk_lane[k] && !junk_enable[k] && !force_next[k] && lane_sent[k] >= lane_posted[k];
+  endfunction
+
   // Each lane drives its own clock and its beats, centred between the edges.
   task automatic run_lane(int k);
     longint m;
@@ -873,15 +877,25 @@ module ems_tb;
       rise = lane_edge(k, m);
       next = lane_edge(k, m + 1);
       fall = (rise + next) / 2;
-      wait_until(rise - (next - rise) / 4);
-      lane_decide(k, m, rise, rising_valid, rising_data, falling_valid, falling_data);
-      rx_valid[k] = rising_valid;
-      rx_data[k] = rising_data;
+
+      // A lane with nothing posted wakes only at its clock edges, and an idle beat is not driven
+      // again, because every wake-up costs an evaluation of the whole block.
+      if (!lane_quiet(k)) begin
+        wait_until(rise - (next - rise) / 4);
+        lane_decide(k, m, rise, rising_valid, rising_data, falling_valid, falling_data);
+        rx_valid[k] = rising_valid;
+        rx_data[k] = rising_data;
+      end else begin
+        rising_valid = 1'b0;
+        falling_valid = 1'b0;
+      end
       wait_until(rise);
       rx_clk[k] = 1'b1;
-      wait_until((rise + fall) / 2);
-      rx_valid[k] = falling_valid;
-      rx_data[k] = falling_data;
+      if (rising_valid || falling_valid) begin
+        wait_until((rise + fall) / 2);
+        rx_valid[k] = falling_valid;
+        rx_data[k] = falling_data;
+      end
       wait_until(fall);
       rx_clk[k] = 1'b0;
       m++;
