@@ -1791,22 +1791,38 @@ module ems_tb;
   // later than a lone one (the lost cycle, and the hot word ahead in the return register). The
   // hot read can then lose a second round, since its sit-out may fall where it would have won,
   // and may be released at most 2 * HOT_LANES + 2 cycles later (the sit-out, and the quiet word
-  // ahead). Every bank takes a turn, each port is the rare port on two banks, and the seed moves
-  // them.
+  // ahead). In every other group two quiet reads go at once ahead of the hot read, so that it
+  // enters the queue while the port is being granted. Every bank takes a turn, each port is the
+  // rare port on two banks, and the seed moves them.
   localparam int HOT_LANES = 6;
-  localparam int HOT_PAIRS = 3;
+  localparam int HOT_PAIRS = 4;
   localparam int HOT_HANDLES = 20;
   localparam int RARE_GAP = 12;
+  localparam int RARE_READS = 3 + 4 * HOT_PAIRS;
+
+  // Rare reads
+  localparam int READ_LONE_QUIET = 0;
+  localparam int READ_LONE_HOT = 1;
+  localparam int READ_HOT_PAIRED = 2;
+  localparam int READ_QUIET_BEHIND = 3;
+  localparam int READ_QUIET_AHEAD = 4;
 
   int         hot_lane [HOT_LANES];
   int         hot_next [HOT_LANES];
   int         hot_bank_now;
   int         rare_lane [16];
   int         rare_first [16];
+  int         rare_count [16];
+  int         rare_role [16][RARE_READS];
   longint     hot_gap_longest;
 
   function automatic bit [11:0] bank_handle(int bank, int address);
     return {2'(bank / 4), 8'(address), 2'(bank % 4)};
+  endfunction
+
+  function automatic void add_rare_read(int bank, int role);
+    rare_role[bank][rare_count[bank]] = role;
+    rare_count[bank]++;
   endfunction
 
   function automatic int release_delay(int k, int s);
@@ -1890,6 +1906,10 @@ module ems_tb;
     int lone_longest;
     int paired_longest;
     int queued_longest;
+    int hot_count;
+    int gap;
+    int lone_before;
+    int lone_after;
     bit [11:0] h;
     traffic(1'b0, 1'b0);
     for (int k = 0; k < PORTS; k++) ready_mode[k] = READY_HIGH;
@@ -1897,7 +1917,7 @@ module ems_tb;
     // Contexts, written once
     for (int bank = 0; bank < 16; bank++) begin
       for (int address = 0; address < 256; address++) begin
-        if (address < HOT_LANES * HOT_HANDLES + 1 + HOT_PAIRS || (address >= 128 && address < 131 + 3 * HOT_PAIRS)) begin
+        if (address < HOT_LANES * HOT_HANDLES + 1 + HOT_PAIRS || (address >= 128 && address < 128 + RARE_READS)) begin
           h = bank_handle(bank, address);
           handle_state[h] = PARKED;
           void'(post_write(bank / 4, h, random_context()));
@@ -1930,26 +1950,46 @@ module ems_tb;
         if (waited > 1000) give_up($sformatf("hot bank: the hot lanes did not load bank %0d", bank));
       end
 
-      // Rare reads: lone quiet, lone hot, lone quiet, then hot, quiet at once behind it and lone
-      // quiet, HOT_PAIRS times
+      // Rare reads: lone quiet, lone hot, lone quiet, then HOT_PAIRS groups of a hot read with a quiet
+      // one at once behind it and a lone quiet read, the odd groups with two quiet reads at once
+      // ahead of the hot one
       quiet = (bank + 8) % 16;
       rare_first[bank] = lane_posted[rare];
-      last = rare_first[bank] + 2 + 3 * HOT_PAIRS;
-      for (int i = 0; i <= 2 + 3 * HOT_PAIRS; i++) begin
-        if (i == 1 || (i > 2 && i % 3 == 0)) begin
-          h = bank_handle(bank, HOT_LANES * HOT_HANDLES + i / 3);
+      rare_count[bank] = 0;
+      hot_count = 0;
+      for (int group = -1; group < HOT_PAIRS; group++) begin
+        if (group < 0) begin
+          add_rare_read(bank, READ_LONE_QUIET);
+          add_rare_read(bank, READ_LONE_HOT);
+        end else begin
+          if (group % 2 == 1) begin
+            add_rare_read(bank, READ_QUIET_AHEAD);
+            add_rare_read(bank, READ_QUIET_AHEAD);
+          end
+          add_rare_read(bank, READ_HOT_PAIRED);
+          add_rare_read(bank, READ_QUIET_BEHIND);
+        end
+        add_rare_read(bank, READ_LONE_QUIET);
+      end
+      for (int i = 0; i < rare_count[bank]; i++) begin
+        if (rare_role[bank][i] == READ_LONE_HOT || rare_role[bank][i] == READ_HOT_PAIRED) begin
+          h = bank_handle(bank, HOT_LANES * HOT_HANDLES + hot_count);
+          hot_count++;
         end else begin
           h = bank_handle(quiet, 128 + i);
         end
-        nt_gap[rare][post_notice(rare, {draw(14), draw(14)[19:0], h}, 1'b1, 1'b1)] = (i > 2 && i % 3 == 1) ? 0 : RARE_GAP + below(14, 3);
+        gap = RARE_GAP + below(14, 3);
+        if (i > 0 && rare_role[bank][i - 1] inside {READ_QUIET_AHEAD, READ_HOT_PAIRED}) gap = 0;
+        nt_gap[rare][post_notice(rare, {draw(14), draw(14)[19:0], h}, 1'b1, 1'b1)] = gap;
       end
+      last = rare_first[bank] + rare_count[bank] - 1;
       seen = rare_first[bank];
       waited = 0;
       while (!nt_released[rare][last]) begin
         feed_hot_lanes();
         check_hot_lanes();
         if (lane_sent[rare] > seen) begin
-          if ((seen - rare_first[bank] == 1 || (seen - rare_first[bank] > 2 && (seen - rare_first[bank]) % 3 == 0)) && hot_bank_loaded()) loaded++;
+          if (rare_role[bank][seen - rare_first[bank]] inside {READ_LONE_HOT, READ_HOT_PAIRED} && hot_bank_loaded()) loaded++;
           seen++;
         end
         @(negedge core_clk);
@@ -1965,13 +2005,29 @@ module ems_tb;
     for (int bank = 0; bank < 16; bank++) begin
       rare = rare_lane[bank];
       first = rare_first[bank];
-      excess = hot_excess(rare, first + 1, first, first + 2, HOT_LANES, "lone hot read");
-      if (excess > lone_longest) lone_longest = excess;
-      for (int pair = 0; pair < HOT_PAIRS; pair++) begin
-        excess = hot_excess(rare, first + 3 + 3 * pair, first + 2 + 3 * pair, first + 5 + 3 * pair, 2 * HOT_LANES + 2, "hot read followed by a quiet one");
-        if (excess > paired_longest) paired_longest = excess;
-        excess = hot_excess(rare, first + 4 + 3 * pair, first + 2 + 3 * pair, first + 5 + 3 * pair, 2, "quiet read behind a hot one");
-        if (excess > queued_longest) queued_longest = excess;
+      lone_before = 0;
+      for (int i = 0; i < rare_count[bank]; i++) begin
+        if (rare_role[bank][i] == READ_LONE_QUIET) begin
+          lone_before = i;
+          continue;
+        end
+        lone_after = i + 1;
+        while (rare_role[bank][lone_after] != READ_LONE_QUIET) lone_after++;
+        case (rare_role[bank][i])
+          READ_LONE_HOT: begin
+            excess = hot_excess(rare, first + i, first + lone_before, first + lone_after, HOT_LANES, "lone hot read");
+            if (excess > lone_longest) lone_longest = excess;
+          end
+          READ_HOT_PAIRED: begin
+            excess = hot_excess(rare, first + i, first + lone_before, first + lone_after, 2 * HOT_LANES + 2, "hot read followed by a quiet one");
+            if (excess > paired_longest) paired_longest = excess;
+          end
+          READ_QUIET_BEHIND: begin
+            excess = hot_excess(rare, first + i, first + lone_before, first + lone_after, 2, "quiet read behind a hot one");
+            if (excess > queued_longest) queued_longest = excess;
+          end
+          default: ;
+        endcase
       end
     end
     $display("hot bank: released later than lone quiet reads by at most %0d cycles (lone hot reads), %0d (hot reads followed by a quiet one), %0d (quiet reads behind them)",
