@@ -245,6 +245,7 @@ module ems_tb;
   bit         nt_rising [PORTS][NOTICE_SLOTS];
   bit         nt_falling [PORTS][NOTICE_SLOTS];
   bit         nt_expect_vector [PORTS][NOTICE_SLOTS];
+  bit         nt_optional_vector [PORTS][NOTICE_SLOTS];
   bit         nt_has_other [PORTS][NOTICE_SLOTS];
   bit         nt_expect_release [PORTS][NOTICE_SLOTS];
   bit         nt_computed [PORTS][NOTICE_SLOTS];
@@ -611,6 +612,7 @@ module ems_tb;
     nt_falling[k][s] = falling;
     nt_expect_release[k][s] = rising;
     nt_expect_vector[k][s] = rising && falling;
+    nt_optional_vector[k][s] = 1'b0;
     nt_has_other[k][s] = 1'b0;
     nt_computed[k][s] = 1'b1;
     nt_anchor[k][s] = 1'b0;
@@ -1370,7 +1372,7 @@ module ems_tb;
       if (!nt_lost[k][s] && nt_expect_release[k][s] && !nt_released[k][s]) return 1'b0;
     end
     for (int s = vector_next[k]; s < lane_sent[k]; s++) begin
-      if (!nt_lost[k][s] && nt_expect_vector[k][s] && !nt_vector_done[k][s]) return 1'b0;
+      if (!nt_lost[k][s] && nt_expect_vector[k][s] && !nt_optional_vector[k][s] && !nt_vector_done[k][s]) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1634,6 +1636,60 @@ module ems_tb;
       cfg = {15'h0, 1'b1, 1'b0, draw(14)[14:0]};
       ring_write(PORT_CFG + k, cfg);
     end
+  endtask
+
+  // Reads of fresh handles on lane k, each written first
+  function automatic void post_reads(int k, int count);
+    int h;
+    for (int i = 0; i < count; i++) begin
+      h = take_free(i % WRITE_PORTS);
+      handle_state[h] = PARKED;
+      void'(post_write(i % WRITE_PORTS, h[11:0], random_context()));
+      void'(post_notice(k, {draw(14), draw(14)[19:0], h[11:0]}, 1'b1, 1'b1));
+    end
+  endfunction
+
+  // A port disabled while header vectors wait in it with hv_ready low. The notices behind them
+  // must still be read and released while hv_ready stays low. Of the six vectors that were due
+  // before the change, the first four may leave with the earlier setting once hv_ready returns.
+  task automatic disable_held_port(int k);
+    bit [31:0] cfg;
+    int first;
+    int sent;
+    int waited;
+    cfg = {15'h0, 1'b1, 1'b0, draw(14)[14:0]};
+    ring_write(PORT_CFG + k, cfg);
+    ready_mode[k] = READY_LOW;
+    first = lane_posted[k];
+    post_reads(k, 6);
+    waited = 0;
+    while (!nt_released[k][first + 5]) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2000) give_up($sformatf("port %0d: notices before the disable were not released", k));
+    end
+    core_cycles(20);
+    for (int s = first; s < first + 6; s++) begin
+      if (s < first + 4) nt_optional_vector[k][s] = 1'b1;
+      else nt_expect_vector[k][s] = 1'b0;
+    end
+    ring_write(PORT_CFG + k, cfg & ~32'h0001_0000);
+    post_reads(k, 24);
+    wait_settled(k, 3000);
+
+    // hv_ready back, then the port enabled again
+    ready_mode[k] = READY_HIGH;
+    core_cycles(20);
+    sent = 0;
+    for (int s = first; s < first + 4; s++) begin
+      if (nt_vector_done[k][s]) sent++;
+      else nt_expect_vector[k][s] = 1'b0;
+      nt_optional_vector[k][s] = 1'b0;
+    end
+    $display("port %0d: %0d header vectors packed before the disable left after it", k, sent);
+    ring_write(PORT_CFG + k, cfg);
+    post_reads(k, 4);
+    wait_settled(k, 2000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2215,15 +2271,22 @@ module ems_tb;
     ring_write(INJECT + 2, 32'h0000_8585);
     ring_read(INJECT + 2, 32'h0000_8585, result);
 
-    // Traffic with errors and an overflow on port 7, then the counters while the lanes rest
+    // Traffic with errors, an overflow on port 7 and two in a row on port 0, then the counters while
+    // the lanes rest
     traffic(1'b1, 1'b1);
     bulk_port[2] = 1'b0;
+    ready_mode[0] = READY_LOW;
     ready_mode[7] = READY_LOW;
     core_cycles(300);
-    overflow(7);
-    bulk_lane[7] = 1'b0;
-    for (int k = 0; k < 7; k++) bulk_lane[k] = 1'b0;
-    for (int k = 0; k < 7; k++) wait_settled(k, 4000);
+    fork
+      overflow(7);
+      begin
+        overflow(0);
+        overflow(0);
+      end
+    join
+    for (int k = 0; k < PORTS; k++) bulk_lane[k] = 1'b0;
+    for (int k = 1; k < 7; k++) wait_settled(k, 4000);
     core_cycles(30);
     check_registers();
 
@@ -2727,6 +2790,10 @@ module ems_tb;
         for (int k = 0; k < PORTS; k++) ready_mode[k] = READY_HIGH;
         run_script(test_name);
         wait_settled(-1, 6000);
+        if (test_name == "ring") begin
+          disable_held_port(0);
+          disable_held_port(5);
+        end
         if (test_name == "race") begin
           $display("%0d race writes met their notice on the same rising edge, %0d were placed there", races_on_edge, races_due);
           if (races_on_edge < races_due) error($sformatf("only %0d of %0d race writes met their notice on its edge", races_on_edge, races_due));
