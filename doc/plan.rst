@@ -873,7 +873,9 @@ counts, and the goal is 2.0 at most.
        once by a read of the idle bank loses, it sits out a cycle and the
        idle-bank read takes the grant (Allocation, rule 4). That read must be
        released at most two cycles later than a lone one, and the hot read at
-       most 14 cycles later, since its sit-out can cost it a second round. A
+       most 14 cycles later, since its sit-out can cost it a second round. In
+       half of these pairs two idle-bank reads go at once ahead of the hot
+       read, so that it enters the queue while its port is being granted. A
        hot port that goes 64 cycles without a release also fails the run.
    * - ``race``
      - Reads racing writes to one handle, and a handle written again after its
@@ -884,10 +886,12 @@ counts, and the goal is 2.0 at most.
      - Framing errors, lone falling beats, foreign handles and a FIFO overflow
    * - ``ring``
      - Register reads and writes, a request that meets a busy node, broken
-       frames
+       frames, and a port disabled while its header vectors wait with
+       ``hv_ready`` low, whose later notices must still be released
    * - ``core_reset``
      - Core reset alone in mid-traffic, with a write and a notice at the fourth
-       edge after it
+       edge after it. Before it, two overflows in a row on one port must be
+       counted twice
    * - ``lane_reset``
      - Lane reset alone in mid-traffic with a notice at the fourth edge, and a
        lane reset with the FIFO full followed by 16 releases and a 17th notice
