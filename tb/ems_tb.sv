@@ -245,6 +245,7 @@ module ems_tb;
   bit         nt_rising [PORTS][NOTICE_SLOTS];
   bit         nt_falling [PORTS][NOTICE_SLOTS];
   bit         nt_expect_vector [PORTS][NOTICE_SLOTS];
+  bit         nt_optional_vector [PORTS][NOTICE_SLOTS];
   bit         nt_has_other [PORTS][NOTICE_SLOTS];
   bit         nt_expect_release [PORTS][NOTICE_SLOTS];
   bit         nt_computed [PORTS][NOTICE_SLOTS];
@@ -611,6 +612,7 @@ module ems_tb;
     nt_falling[k][s] = falling;
     nt_expect_release[k][s] = rising;
     nt_expect_vector[k][s] = rising && falling;
+    nt_optional_vector[k][s] = 1'b0;
     nt_has_other[k][s] = 1'b0;
     nt_computed[k][s] = 1'b1;
     nt_anchor[k][s] = 1'b0;
@@ -858,6 +860,10 @@ module ems_tb;
     end
   endfunction
 
+  function automatic bit lane_quiet(int k);
+    return !rx_valid[k] && !bulk_lane[k] && !junk_enable[k] && !force_next[k] && lane_sent[k] >= lane_posted[k];
+  endfunction
+
   // Each lane drives its own clock and its beats, centred between the edges.
   task automatic run_lane(int k);
     longint m;
@@ -873,15 +879,25 @@ module ems_tb;
       rise = lane_edge(k, m);
       next = lane_edge(k, m + 1);
       fall = (rise + next) / 2;
-      wait_until(rise - (next - rise) / 4);
-      lane_decide(k, m, rise, rising_valid, rising_data, falling_valid, falling_data);
-      rx_valid[k] = rising_valid;
-      rx_data[k] = rising_data;
+
+      // A lane with nothing posted wakes only at its clock edges, and an idle beat is not driven
+      // again, because every wake-up costs an evaluation of the whole block.
+      if (!lane_quiet(k)) begin
+        wait_until(rise - (next - rise) / 4);
+        lane_decide(k, m, rise, rising_valid, rising_data, falling_valid, falling_data);
+        rx_valid[k] = rising_valid;
+        rx_data[k] = rising_data;
+      end else begin
+        rising_valid = 1'b0;
+        falling_valid = 1'b0;
+      end
       wait_until(rise);
       rx_clk[k] = 1'b1;
-      wait_until((rise + fall) / 2);
-      rx_valid[k] = falling_valid;
-      rx_data[k] = falling_data;
+      if (rising_valid || falling_valid) begin
+        wait_until((rise + fall) / 2);
+        rx_valid[k] = falling_valid;
+        rx_data[k] = falling_data;
+      end
       wait_until(fall);
       rx_clk[k] = 1'b0;
       m++;
@@ -1356,7 +1372,7 @@ module ems_tb;
       if (!nt_lost[k][s] && nt_expect_release[k][s] && !nt_released[k][s]) return 1'b0;
     end
     for (int s = vector_next[k]; s < lane_sent[k]; s++) begin
-      if (!nt_lost[k][s] && nt_expect_vector[k][s] && !nt_vector_done[k][s]) return 1'b0;
+      if (!nt_lost[k][s] && nt_expect_vector[k][s] && !nt_optional_vector[k][s] && !nt_vector_done[k][s]) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1622,6 +1638,60 @@ module ems_tb;
     end
   endtask
 
+  // Reads of fresh handles on lane k, each written first
+  function automatic void post_reads(int k, int count);
+    int h;
+    for (int i = 0; i < count; i++) begin
+      h = take_free(i % WRITE_PORTS);
+      handle_state[h] = PARKED;
+      void'(post_write(i % WRITE_PORTS, h[11:0], random_context()));
+      void'(post_notice(k, {draw(14), draw(14)[19:0], h[11:0]}, 1'b1, 1'b1));
+    end
+  endfunction
+
+  // A port disabled while header vectors wait in it with hv_ready low. The notices behind them
+  // must still be read and released while hv_ready stays low. Of the six vectors that were due
+  // before the change, the first four may leave with the earlier setting once hv_ready returns.
+  task automatic disable_held_port(int k);
+    bit [31:0] cfg;
+    int first;
+    int sent;
+    int waited;
+    cfg = {15'h0, 1'b1, 1'b0, draw(14)[14:0]};
+    ring_write(PORT_CFG + k, cfg);
+    ready_mode[k] = READY_LOW;
+    first = lane_posted[k];
+    post_reads(k, 6);
+    waited = 0;
+    while (!nt_released[k][first + 5]) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2000) give_up($sformatf("port %0d: notices before the disable were not released", k));
+    end
+    core_cycles(20);
+    for (int s = first; s < first + 6; s++) begin
+      if (s < first + 4) nt_optional_vector[k][s] = 1'b1;
+      else nt_expect_vector[k][s] = 1'b0;
+    end
+    ring_write(PORT_CFG + k, cfg & ~32'h0001_0000);
+    post_reads(k, 24);
+    wait_settled(k, 3000);
+
+    // hv_ready back, then the port enabled again
+    ready_mode[k] = READY_HIGH;
+    core_cycles(20);
+    sent = 0;
+    for (int s = first; s < first + 4; s++) begin
+      if (nt_vector_done[k][s]) sent++;
+      else nt_expect_vector[k][s] = 1'b0;
+      nt_optional_vector[k][s] = 1'b0;
+    end
+    $display("port %0d: %0d header vectors packed before the disable left after it", k, sent);
+    ring_write(PORT_CFG + k, cfg);
+    post_reads(k, 4);
+    wait_settled(k, 2000);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Procedural runs
 
@@ -1777,22 +1847,38 @@ module ems_tb;
   // later than a lone one (the lost cycle, and the hot word ahead in the return register). The
   // hot read can then lose a second round, since its sit-out may fall where it would have won,
   // and may be released at most 2 * HOT_LANES + 2 cycles later (the sit-out, and the quiet word
-  // ahead). Every bank takes a turn, each port is the rare port on two banks, and the seed moves
-  // them.
+  // ahead). In every other group two quiet reads go at once ahead of the hot read, so that it
+  // enters the queue while the port is being granted. Every bank takes a turn, each port is the
+  // rare port on two banks, and the seed moves them.
   localparam int HOT_LANES = 6;
-  localparam int HOT_PAIRS = 3;
+  localparam int HOT_PAIRS = 4;
   localparam int HOT_HANDLES = 20;
   localparam int RARE_GAP = 12;
+  localparam int RARE_READS = 3 + 4 * HOT_PAIRS;
+
+  // Rare reads
+  localparam int READ_LONE_QUIET = 0;
+  localparam int READ_LONE_HOT = 1;
+  localparam int READ_HOT_PAIRED = 2;
+  localparam int READ_QUIET_BEHIND = 3;
+  localparam int READ_QUIET_AHEAD = 4;
 
   int         hot_lane [HOT_LANES];
   int         hot_next [HOT_LANES];
   int         hot_bank_now;
   int         rare_lane [16];
   int         rare_first [16];
+  int         rare_count [16];
+  int         rare_role [16][RARE_READS];
   longint     hot_gap_longest;
 
   function automatic bit [11:0] bank_handle(int bank, int address);
     return {2'(bank / 4), 8'(address), 2'(bank % 4)};
+  endfunction
+
+  function automatic void add_rare_read(int bank, int role);
+    rare_role[bank][rare_count[bank]] = role;
+    rare_count[bank]++;
   endfunction
 
   function automatic int release_delay(int k, int s);
@@ -1876,6 +1962,10 @@ module ems_tb;
     int lone_longest;
     int paired_longest;
     int queued_longest;
+    int hot_count;
+    int gap;
+    int lone_before;
+    int lone_after;
     bit [11:0] h;
     traffic(1'b0, 1'b0);
     for (int k = 0; k < PORTS; k++) ready_mode[k] = READY_HIGH;
@@ -1883,7 +1973,7 @@ module ems_tb;
     // Contexts, written once
     for (int bank = 0; bank < 16; bank++) begin
       for (int address = 0; address < 256; address++) begin
-        if (address < HOT_LANES * HOT_HANDLES + 1 + HOT_PAIRS || (address >= 128 && address < 131 + 3 * HOT_PAIRS)) begin
+        if (address < HOT_LANES * HOT_HANDLES + 1 + HOT_PAIRS || (address >= 128 && address < 128 + RARE_READS)) begin
           h = bank_handle(bank, address);
           handle_state[h] = PARKED;
           void'(post_write(bank / 4, h, random_context()));
@@ -1916,26 +2006,46 @@ module ems_tb;
         if (waited > 1000) give_up($sformatf("hot bank: the hot lanes did not load bank %0d", bank));
       end
 
-      // Rare reads: lone quiet, lone hot, lone quiet, then hot, quiet at once behind it and lone
-      // quiet, HOT_PAIRS times
+      // Rare reads: lone quiet, lone hot, lone quiet, then HOT_PAIRS groups of a hot read with a quiet
+      // one at once behind it and a lone quiet read, the odd groups with two quiet reads at once
+      // ahead of the hot one
       quiet = (bank + 8) % 16;
       rare_first[bank] = lane_posted[rare];
-      last = rare_first[bank] + 2 + 3 * HOT_PAIRS;
-      for (int i = 0; i <= 2 + 3 * HOT_PAIRS; i++) begin
-        if (i == 1 || (i > 2 && i % 3 == 0)) begin
-          h = bank_handle(bank, HOT_LANES * HOT_HANDLES + i / 3);
+      rare_count[bank] = 0;
+      hot_count = 0;
+      for (int group = -1; group < HOT_PAIRS; group++) begin
+        if (group < 0) begin
+          add_rare_read(bank, READ_LONE_QUIET);
+          add_rare_read(bank, READ_LONE_HOT);
+        end else begin
+          if (group % 2 == 1) begin
+            add_rare_read(bank, READ_QUIET_AHEAD);
+            add_rare_read(bank, READ_QUIET_AHEAD);
+          end
+          add_rare_read(bank, READ_HOT_PAIRED);
+          add_rare_read(bank, READ_QUIET_BEHIND);
+        end
+        add_rare_read(bank, READ_LONE_QUIET);
+      end
+      for (int i = 0; i < rare_count[bank]; i++) begin
+        if (rare_role[bank][i] == READ_LONE_HOT || rare_role[bank][i] == READ_HOT_PAIRED) begin
+          h = bank_handle(bank, HOT_LANES * HOT_HANDLES + hot_count);
+          hot_count++;
         end else begin
           h = bank_handle(quiet, 128 + i);
         end
-        nt_gap[rare][post_notice(rare, {draw(14), draw(14)[19:0], h}, 1'b1, 1'b1)] = (i > 2 && i % 3 == 1) ? 0 : RARE_GAP + below(14, 3);
+        gap = RARE_GAP + below(14, 3);
+        if (i > 0 && rare_role[bank][i - 1] inside {READ_QUIET_AHEAD, READ_HOT_PAIRED}) gap = 0;
+        nt_gap[rare][post_notice(rare, {draw(14), draw(14)[19:0], h}, 1'b1, 1'b1)] = gap;
       end
+      last = rare_first[bank] + rare_count[bank] - 1;
       seen = rare_first[bank];
       waited = 0;
       while (!nt_released[rare][last]) begin
         feed_hot_lanes();
         check_hot_lanes();
         if (lane_sent[rare] > seen) begin
-          if ((seen - rare_first[bank] == 1 || (seen - rare_first[bank] > 2 && (seen - rare_first[bank]) % 3 == 0)) && hot_bank_loaded()) loaded++;
+          if (rare_role[bank][seen - rare_first[bank]] inside {READ_LONE_HOT, READ_HOT_PAIRED} && hot_bank_loaded()) loaded++;
           seen++;
         end
         @(negedge core_clk);
@@ -1951,13 +2061,29 @@ module ems_tb;
     for (int bank = 0; bank < 16; bank++) begin
       rare = rare_lane[bank];
       first = rare_first[bank];
-      excess = hot_excess(rare, first + 1, first, first + 2, HOT_LANES, "lone hot read");
-      if (excess > lone_longest) lone_longest = excess;
-      for (int pair = 0; pair < HOT_PAIRS; pair++) begin
-        excess = hot_excess(rare, first + 3 + 3 * pair, first + 2 + 3 * pair, first + 5 + 3 * pair, 2 * HOT_LANES + 2, "hot read followed by a quiet one");
-        if (excess > paired_longest) paired_longest = excess;
-        excess = hot_excess(rare, first + 4 + 3 * pair, first + 2 + 3 * pair, first + 5 + 3 * pair, 2, "quiet read behind a hot one");
-        if (excess > queued_longest) queued_longest = excess;
+      lone_before = 0;
+      for (int i = 0; i < rare_count[bank]; i++) begin
+        if (rare_role[bank][i] == READ_LONE_QUIET) begin
+          lone_before = i;
+          continue;
+        end
+        lone_after = i + 1;
+        while (rare_role[bank][lone_after] != READ_LONE_QUIET) lone_after++;
+        case (rare_role[bank][i])
+          READ_LONE_HOT: begin
+            excess = hot_excess(rare, first + i, first + lone_before, first + lone_after, HOT_LANES, "lone hot read");
+            if (excess > lone_longest) lone_longest = excess;
+          end
+          READ_HOT_PAIRED: begin
+            excess = hot_excess(rare, first + i, first + lone_before, first + lone_after, 2 * HOT_LANES + 2, "hot read followed by a quiet one");
+            if (excess > paired_longest) paired_longest = excess;
+          end
+          READ_QUIET_BEHIND: begin
+            excess = hot_excess(rare, first + i, first + lone_before, first + lone_after, 2, "quiet read behind a hot one");
+            if (excess > queued_longest) queued_longest = excess;
+          end
+          default: ;
+        endcase
       end
     end
     $display("hot bank: released later than lone quiet reads by at most %0d cycles (lone hot reads), %0d (hot reads followed by a quiet one), %0d (quiet reads behind them)",
@@ -2145,15 +2271,22 @@ module ems_tb;
     ring_write(INJECT + 2, 32'h0000_8585);
     ring_read(INJECT + 2, 32'h0000_8585, result);
 
-    // Traffic with errors and an overflow on port 7, then the counters while the lanes rest
+    // Traffic with errors, an overflow on port 7 and two in a row on port 0, then the counters while
+    // the lanes rest
     traffic(1'b1, 1'b1);
     bulk_port[2] = 1'b0;
+    ready_mode[0] = READY_LOW;
     ready_mode[7] = READY_LOW;
     core_cycles(300);
-    overflow(7);
-    bulk_lane[7] = 1'b0;
-    for (int k = 0; k < 7; k++) bulk_lane[k] = 1'b0;
-    for (int k = 0; k < 7; k++) wait_settled(k, 4000);
+    fork
+      overflow(7);
+      begin
+        overflow(0);
+        overflow(0);
+      end
+    join
+    for (int k = 0; k < PORTS; k++) bulk_lane[k] = 1'b0;
+    for (int k = 1; k < 7; k++) wait_settled(k, 4000);
     core_cycles(30);
     check_registers();
 
@@ -2657,6 +2790,10 @@ module ems_tb;
         for (int k = 0; k < PORTS; k++) ready_mode[k] = READY_HIGH;
         run_script(test_name);
         wait_settled(-1, 6000);
+        if (test_name == "ring") begin
+          disable_held_port(0);
+          disable_held_port(5);
+        end
         if (test_name == "race") begin
           $display("%0d race writes met their notice on the same rising edge, %0d were placed there", races_on_edge, races_due);
           if (races_on_edge < races_due) error($sformatf("only %0d of %0d race writes met their notice on its edge", races_on_edge, races_due));
