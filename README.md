@@ -189,15 +189,16 @@ Open:
 - Review finding B8: a critical port's sit-out reads blocked bits a cycle old,
   so a port can be left without a nominee for a cycle. The fix is known and
   does not raise throughput (`ems_probe_01`), so the RTL keeps the old check.
-- Mutant survivors at `ems`: two changes to the sit-out and hold rules that only
-  reorder grants, a write-pointer synchronizer's reset that a reset of the
-  specified length hides, a context buffer flag's reset, and a skid-buffer
-  index bit that Verilator truncates.
+- Mutants: 27 of 30 caught at `ems` and 29 of 30 at `ems_port`. Five of the
+  six survivors change nothing at the ports (two resets that the reset
+  synchronizer covers, a reset that a clock edge covers, a skid index bit that
+  Verilator truncates, a lane clock select that matters only in shift mode);
+  one, a changed age bit of the request queue, only moves one younger read a
+  cycle ahead and has no test yet. Each stands in `signoff/pending` with its
+  reason.
 - The four-state simulation runs the RTL, whose `if` takes an unknown condition
   as false, so it catches a missing reset only where the unknown reaches a
   control output; a skipped ring or lane reset passes it.
-- The bench's twelve runs take 29 to 36 s together on this machine, close to
-  their 40 s budget.
 
 ## Building and testing
 
