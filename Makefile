@@ -3,6 +3,7 @@
 #   make ci         the checks that run on every landing
 #   make signoff    every level to GDS, the sign-off command and the project's own checks (hours)
 #   make model      Murphi models of the handle protocol and the bank pipeline (outside CI)
+#   make handoff    the hand-off views of both levels from their final databases
 #   make cases      regenerate tests/cases from the reference model
 
 SHELL       := /bin/bash
@@ -20,6 +21,7 @@ all: ems_port-place ems-place
 -include flow/ems_port.mk
 -include flow/ems.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 -include tests/probe/probe.mk
 -include tests/fourstate/fourstate.mk
 -include tests/scan/scan.mk
