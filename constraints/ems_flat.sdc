@@ -1,5 +1,4 @@
-# ems functional constraints for timing both levels flat
-source constraints/ems_func.sdc
+# ems flat timing: read after the top's functional constraints (the hand-off's ems_func.sdc)
 
 # Lane crossings inside the partitions
 # The lane FIFO's pointers and event counts cross between each lane clock and core_clk as Gray codes

@@ -153,3 +153,52 @@ Scan
 The 40 scan chains are shifted at up to 100 MHz with ``scan_mode`` and ``scan_en``
 high. Chains 4K to 4K+3 belong to port K, chain 4K being its lane's, and chains
 32 to 39 to the top. In the functional mode both controls are held low.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/`` from
+their final databases, and ``make lane-report`` adds the lane report. None of
+them is kept in the repository. The partition's views are the ones the top
+was timed against, so an integrator who keeps ``ems`` as one block needs only
+the ``ems`` files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ems.gds``, ``ems_port.gds``
+     - Layout, the top with the eight partitions' layout in it
+   * - ``ems.lef``, ``ems_port.lef``
+     - Abstracts, with the occupied layers blocked
+   * - ``ems_SS.lib``, ``ems_TT.lib``, ``ems_FF.lib`` and the same for ``ems_port``
+     - Timing models, one per corner
+   * - ``ems.v``, ``ems_port.v``
+     - Netlists without fill and taps
+   * - ``ems_SS.spef``, ``ems_TT.spef``, ``ems_FF.spef`` and the same for ``ems_port``
+     - Parasitics. ASAP7 has one set of extraction rules, so the three
+       files of a level hold the same extraction.
+   * - ``ems_func.sdc``, ``ems_shift.sdc`` and the same for ``ems_port``
+     - Constraints of each mode
+   * - ``ems_pins.txt``, ``ems_port_pins.txt``
+     - Pin order by edge, with layer and position
+   * - ``lane_report.rst``
+     - Capture slack at both ``rx_clk`` edges, clock and data arrival,
+       clock-to-data spread and ``rx_clk`` insertion of every lane at SS and FF
+
+The constraints are written by OpenSTA after it has read the project's SDC on
+the routed database, so every loop and query has been replaced by its result.
+The core-side port delays count from the mean clock arrival, which the file
+gives as a ``-reference_pin`` on the register nearest that mean at SS and FF.
+The clock groups carry OpenSTA's ``-allow_paths``, which keeps the crossing
+bounds in force, and a tool without that option needs the groups replaced by
+the bounds alone. The timing models are written without the constraints'
+driving cell, because the model would otherwise count it into every arc.
+
+The lane report also gives each lane's worst paths with a depth-based derate
+in place of the flat 5%, after *Flat and depth-based derating on short and
+long paths* (worked example). The lane paths have few stages, so that derate
+is larger than the flat one, and the report shows how much of the capture
+window the flat derate may leave uncovered. It is a sensitivity and not part
+of sign-off.

@@ -7,6 +7,13 @@ set port_register_spread 35.0
 set lane_insertion_limit 350.0
 set lane_skew_budget 60.0
 
+# Depth-based derate for the lane report: 3 sigma of 5% a stage over the square root of the path's
+# stages, as in Flat and depth-based derating on short and long paths (worked example). It stands
+# beside the constraints' flat 5% derate and judges nothing.
+set flat_derate 0.05
+set depth_sigma 0.05
+set depth_k 3.0
+
 set failures 0
 proc verdict {passed item text} {
     global failures
@@ -14,6 +21,7 @@ proc verdict {passed item text} {
         incr failures
     }
     puts [format "%s %s: %s" [expr {$passed ? "PASS" : "FAIL"}] $item $text]
+    return $passed
 }
 
 # A missing input or a step that stops is a failure of the whole check, with no figures.
@@ -27,11 +35,13 @@ proc input {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
-    set path $::env($name)
-    if {$name ne "FLAT_CORNER" && ![file readable $path]} {
-        stop "$name names $path, which can't be read"
+    set paths $::env($name)
+    foreach path $paths {
+        if {$name ne "FLAT_CORNER" && ![file readable $path]} {
+            stop "$name names $path, which can't be read"
+        }
     }
-    return $path
+    return $paths
 }
 
 # Runs a command and stops on any warning or error it prints, such as a SPEF net that names
@@ -60,8 +70,9 @@ set top_spef [input FLAT_TOP_SPEF]
 set port_netlist [input FLAT_PORT_NETLIST]
 set port_spef [input FLAT_PORT_SPEF]
 set port_clock_report [input FLAT_PORT_CLOCK]
-set sdc [input FLAT_SDC]
+set sdc_files [input FLAT_SDC]
 set top_estimated [expr {[info exists ::env(FLAT_TOP_ESTIMATED)] && $::env(FLAT_TOP_ESTIMATED)}]
+set lane_table [expr {[info exists ::env(FLAT_LANE_TABLE)] ? $::env(FLAT_LANE_TABLE) : ""}]
 
 # Libraries
 # The partitions are read as netlists, so their abstract views are left out.
@@ -106,14 +117,19 @@ if {$unannotated || $partial} {
 }
 
 # Constraints
+# The hand-off constraints stand alone, so the clock arrival helpers of the sign-off command are
+# sourced here for the latencies below.
+source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-quiet "reading $sdc" read_sdc $sdc
+foreach sdc $sdc_files {
+    quiet "reading $sdc" read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 puts "flat timing of ems at $corner, [llength [get_cells -hierarchical *]] cells"
 puts "top: $top_netlist, $top_spef"
 puts "partitions: $port_netlist, $port_spef"
-puts "constraints: $sdc"
+puts "constraints: [join $sdc_files {, }]"
 if {$top_estimated} {
     puts "NOTE the top's parasitics are placement estimates, not extraction, so every figure below is an estimate"
 }
@@ -301,54 +317,157 @@ verdict [expr {abs($worst) <= $port_register_spread}] "core_clk port registers a
 # Lanes
 # Capture slack is the worst of each capture edge, and the clock-to-data figure is the capture
 # clock's latency less the data's delay from its pin, spread over the lane's capture flops.
+proc stage_count {path} {
+    set count 0
+    foreach pin [$path pins] {
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Slack with the depth-based derate in place of the flat one. Setup takes the data late and the
+# capture clock early, hold the reverse. A path of wire alone counts as one stage.
+proc depth_slack {side slack data data_stages clock clock_stages} {
+    global flat_derate depth_sigma depth_k
+    set sign [expr {$side eq "max" ? 1 : -1}]
+    set data_derate [expr {$depth_k * $depth_sigma / sqrt(max(1, $data_stages))}]
+    set clock_derate [expr {$depth_k * $depth_sigma / sqrt(max(1, $clock_stages))}]
+    set data_change [expr {$data / (1 + $sign * $flat_derate) * (1 + $sign * $data_derate) - $data}]
+    set clock_change [expr {$clock / (1 - $sign * $flat_derate) * (1 - $sign * $clock_derate) - $clock}]
+    return [expr {$slack - $sign * $data_change + $sign * $clock_change}]
+}
+
+proc span {values} {
+    return [format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set capture_rows {max {} min {}}
+set budget_rows {}
+set failed_lanes {}
 foreach lane {0 1 2 3 4 5 6 7} {
     set clock rx_clk$lane
+    set misses {}
     set lane_latencies [register_latencies $clock]
     if {![dict size $lane_latencies]} {
         verdict 0 "$clock insertion" "reaches no register"
+        set insertion "none"
+        lappend misses insertion
     } else {
         lassign [summary [dict values $lane_latencies]] low mean high
-        verdict [expr {$high <= $lane_insertion_limit}] "$clock insertion" [format \
-            "min %.1f mean %.1f max %.1f ps over %d registers, limit %.0f" $low $mean $high [dict size $lane_latencies] $lane_insertion_limit]
+        if {![verdict [expr {$high <= $lane_insertion_limit}] "$clock insertion" [format \
+            "min %.1f mean %.1f max %.1f ps over %d registers, limit %.0f" $low $mean $high [dict size $lane_latencies] $lane_insertion_limit]]} {
+            lappend misses insertion
+        }
+        set insertion [format "%.1f" $high]
     }
 
     set lane_ports [get_ports "rx_data$lane\[*\] rx_valid$lane"]
     set capture [get_fanout -from $lane_ports -endpoints_only -flat]
     if {[llength $capture] != 2 * [llength $lane_ports]} {
         verdict 0 "lane $lane capture" "[llength $capture] capture flops for [llength $lane_ports] pins, expected two each"
+        lappend failed_lanes $lane
+        lappend budget_rows [list $lane - - $insertion "fails: [llength $capture] capture flops"]
         continue
     }
-    set slack {}
+    set spreads {}
     foreach side {max min} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+
+        # A path end lasts only until the next search, so each is read out at once.
         set values {}
+        set ends {}
         foreach pin $capture {
             set end [lindex [find_timing_paths -from $lane_ports -to $pin -path_delay $side] 0]
             if {$end eq "" || [$end is_unconstrained]} {
                 stop "no $side path from lane $lane to [get_full_name $pin]"
             }
             set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
-            set value [expr {[$end slack] * 1e12}]
-            if {![dict exists $slack $side $edge] || $value < [dict get $slack $side $edge]} {
-                dict set slack $side $edge $value
-            }
-            set data [expr {[[$end path] arrival] - [[[$end path] start_path] arrival]}]
-            lappend values [expr {([$end target_clk_delay] - $data) * 1e12}]
+            set clock_delay [expr {[$end target_clk_delay] * 1e12}]
+            set data [expr {([[$end path] arrival] - [[[$end path] start_path] arrival]) * 1e12}]
+            lappend values [expr {$clock_delay - $data}]
+            dict lappend ends $edge [list [expr {[$end slack] * 1e12}] $clock_delay $data \
+                [stage_count [$end path]] [stage_count [$end target_clk_path]]]
         }
         set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-        verdict [expr {$spread <= $lane_skew_budget}] "lane $lane clock-to-data spread, [expr {$side eq "max" ? "setup" : "hold"}]" [format \
-            "clock less data %.1f to %.1f, spread %.1f ps over %d capture flops, budget %.0f" \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $spread [llength $values] $lane_skew_budget]
-    }
-    foreach side {max min} {
+        if {![verdict [expr {$spread <= $lane_skew_budget}] "lane $lane clock-to-data spread, $check" [format \
+            "clock less data %s, spread %.1f ps over %d capture flops, budget %.0f" \
+            [span $values] $spread [llength $values] $lane_skew_budget]]} {
+            lappend misses "$check spread"
+        }
+        dict set spreads $side [format "%.1f" $spread]
+
         foreach edge {rise fall} {
-            if {![dict exists $slack $side $edge]} {
-                verdict 0 "lane $lane [expr {$side eq "max" ? "setup" : "hold"}] at the $edge edge" "no capture flop on this edge"
+            if {![dict exists $ends $edge]} {
+                verdict 0 "lane $lane $check at the $edge edge" "no capture flop on this edge"
+                lappend misses "$check $edge"
                 continue
             }
-            set value [dict get $slack $side $edge]
-            verdict [expr {$value >= 0}] "lane $lane [expr {$side eq "max" ? "setup" : "hold"}] at the $edge edge" [format "slack %+.1f ps" $value]
+            set found [lsort -real -index 0 [dict get $ends $edge]]
+            lassign [lindex $found 0] slack clock_delay data data_stages clock_stages
+            if {![verdict [expr {$slack >= 0}] "lane $lane $check at the $edge edge" [format "slack %+.1f ps" $slack]]} {
+                lappend misses "$check $edge"
+            }
+            set depth [depth_slack $side $slack $data $data_stages $clock_delay $clock_stages]
+            set clocks [lmap item $found {lindex $item 1}]
+            set datas [lmap item $found {lindex $item 2}]
+            dict lappend capture_rows $side [list $lane $edge [llength $found] [format "%+.1f" $slack] \
+                [span $clocks] [span $datas] [span [lmap clock_delay $clocks data $datas {expr {$clock_delay - $data}}]] \
+                "$data_stages / $clock_stages" [format "%+.1f" $depth] [format "%.1f" [expr {max(0.0, $slack - $depth)}]]]
         }
     }
+    if {[llength $misses]} {
+        lappend failed_lanes $lane
+    }
+    lappend budget_rows [list $lane [dict get $spreads max] [dict get $spreads min] $insertion \
+        [expr {[llength $misses] ? "fails: [join $misses {, }]" : "within budget"}]]
+}
+
+# Lane report
+# A reStructuredText section of this corner, for make to put together with the other corner's.
+proc rst_table {header rows} {
+    set widths [lmap column $header {string length $column}]
+    foreach row $rows {
+        set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines {}
+    foreach row [concat [list $header] $rows] {
+        lappend lines [string trimright [join [lmap width $widths cell $row {format "%-*s" $width $cell}] "  "]]
+    }
+    return [join [concat [list $rule [lindex $lines 0] $rule] [lrange $lines 1 end] [list $rule]] \n]
+}
+
+if {$lane_table ne ""} {
+    set title "$corner corner"
+    set text [list $title [string repeat - [string length $title]] ""]
+    lappend text "Top: $top_netlist and $top_spef. Partitions: $port_netlist and $port_spef." ""
+    if {$top_estimated} {
+        lappend text "The top's parasitics are placement estimates, not extraction, so every figure below is an estimate." ""
+    }
+    lappend text "Times are in ps. Clock is the capture clock's arrival at the flops' clock pins and data the delay\
+        from the lane's pins to their D pins, each from the lowest to the highest over the flops of that edge.\
+        Stages (data / clock), the depth-based slack and what the flat derate leaves uncovered belong to\
+        the edge's worst path. The depth-based derate is 3 x 5% over the square root of the stages\
+        (Flat and depth-based derating on short and long paths, worked example), in place of the flat 5%\
+        of the constraints, and judges nothing." ""
+    set header {Lane Edge Flops Slack Clock Data "Clock less data" Stages "Depth-based slack" Uncovered}
+    foreach side {max min} check {Setup Hold} {
+        lappend text "$check:" "" [rst_table $header [dict get $capture_rows $side]] ""
+    }
+    lappend text "Budgets: the clock-to-data spread over all capture flops of the lane, at most\
+        [format %.0f $lane_skew_budget] ps on either side, and the latest rx_clk register, at most\
+        [format %.0f $lane_insertion_limit] ps." ""
+    lappend text [rst_table {Lane "Spread, setup" "Spread, hold" "rx_clk insertion" Result} $budget_rows] ""
+    set channel [open $lane_table w]
+    puts $channel [join $text \n]
+    close $channel
+}
+if {[llength $failed_lanes]} {
+    puts "LANES FAIL at $corner: lanes [join $failed_lanes {, }] out of budget"
+} else {
+    puts "LANES PASS at $corner: all eight lanes within budget"
 }
 
 # Worst slack by capture clock

@@ -1,5 +1,4 @@
-# ems flat constraints with one lane 3 capture flop clocked 150 ps late, which the flat timing check must reject
-source constraints/ems_flat.sdc
+# Read after the flat constraints: one lane 3 capture flop clocked 150 ps late, which flat timing and the lane report must reject
 
 set capture [lindex [get_fanout -from [get_ports {rx_data3[0]}] -endpoints_only -flat] 0]
 set late_pin [get_pins [file dirname [get_full_name $capture]]/CLK]

@@ -216,7 +216,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur`
 | `make probe` | The probe bench: request-to-grant waits, read latency, lost return slots |
 | `make fourstate` | Four-state simulation of the top's RTL after reset |
 | `make scan-shift` | Scan shift simulation of a placed level's chains (`SCAN_LEVEL`, `SCAN_ODB`) |
-| `make flat-timing` | Both levels timed flat at SS and FF: insertion, skew, port-register spread, the per-lane capture report of all eight lanes, worst slack per clock (`FLAT_TOP_NETLIST`, `FLAT_TOP_SPEF` until the top is routed) |
+| `make handoff` | The hand-off views of both levels from their final databases: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and the pin order, in `build/handoff/` (see the integration notes) |
+| `make flat-timing` | Both levels timed flat at SS and FF from the hand-off netlists, SPEF and SDC: insertion, skew, port-register spread, the capture items of all eight lanes, worst slack per clock. Until the top is routed, `make handoff-timing ems_HANDOFF_FROM=STEM` takes its netlist and estimated SPEF from `STEM.v` and `STEM.spef`, with `FLAT_TOP_ESTIMATED=1` here |
+| `make lane-report` | The lane report of the hand-off (`build/handoff/lane_report.rst`) from the same flat timing: slack at both `rx_clk` edges, arrivals, spread and insertion of every lane at SS and FF, with a depth-based derate beside the flat one; fails on a lane out of budget |
 | `make ems-bumps` | Writes the top's bump sites from its power grid and fails when `signoff/ems_power.toml` differs |
 | `make ir-sum` | Adds the two levels' IR drops from their sign-off reports |
 
