@@ -52,7 +52,9 @@ step make ems-bumps
 collect signoff_ems_port "$partition_run"
 background_signoff signoff_ems signoff/ems.toml --out "$BUILD/signoff/ems"
 top_run=$!
+step make handoff
 step make flat-timing
+step make lane-report
 step make scan-shift SCAN_LEVEL=ems SCAN_ODB="$BUILD/ems/place.odb" SCAN_PARTITION_STAGE=final
 
 # Function
