@@ -23,7 +23,13 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 set sdc $build_dir/views_$corner.sdc
 exec grep -v {^set_driving_cell} constraints/ems_port_func.sdc > $sdc
 read_constraints $sdc
-if {![info exists ::env(ABSTRACT_SPEF)]} {
+
+# The constraints query timing while they are read, and the arcs written after that counted the
+# partition's clock-to-output 14.5 ps slow at SS (about 7 ps at FF) against the same database
+# timed with the parasitics read last. The parasitics are therefore read again.
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+    read_spef $::env(ABSTRACT_SPEF)
+} else {
     estimate_parasitics -placement
 }
 
