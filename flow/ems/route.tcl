@@ -15,7 +15,7 @@ set_layers $top_routing_layer
 # The passes, and what happens to violations left after them, are set in routing.tcl.
 set_thread_count 12
 file delete -force $reports/route_drc.rpt
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iter -drc_report_iter_step $route_report_step -verbose 1
 set violations [count_violations $reports/route_drc.rpt]
 write_violation_summary $reports/route_violations.txt $reports/route_drc.rpt
 if {$violations && !$route_violations_allowed} {

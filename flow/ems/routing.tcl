@@ -4,13 +4,14 @@
 
 # Passes
 # route_end_iter is the router's last search-and-repair pass (0 is the first), eco_route_end_iter
-# the same for the ECO stages' route of the nets that they change. The first full pass takes the
-# top to GDS however dirty it is, so that sign-off reports on it: the middle of the corridor is
-# over-full on M2 to M4 (run ems_route_04), two passes took the violations from 56,623 to 25,206
-# and a third barely lowered them, so the layout goes on after two passes with its violations
-# in route_violations.txt, and sign-off's drc reports them. A clean route sets
-# route_violations_allowed to 0 and the passes back to 64.
-set route_end_iter 1
+# the same for the ECO stages' route of the nets that they change. Two passes were the rule while
+# the corridor and the gap between the bank rows were over-full (runs ems_route_04 to
+# ems_route_06): they took the top to GDS for sign-off to report on, but said nothing of where
+# the router would end. The router now runs its stock 64 passes, and a report of the remaining
+# markers every eight passes shows whether the count still falls. Violations left at the end
+# are still written out, and the layout goes on to sign-off with them.
+set route_end_iter 63
+set route_report_step 8
 set eco_route_end_iter 0
 set route_violations_allowed 1
 
