@@ -144,46 +144,9 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 
-# Slack at each step of the repair
-# Route 07 ended this stage at -283.7 ps at SS after repair had reached -10.5 ps, with 540 ps on
-# one net of the worst path. The worst path and the wire length of its nets are written after
-# the repair, after legalization and after the incremental global route, so that the step that
-# loses the slack shows. The nets that repair adds have no global route until the incremental
-# route, and estimating from global routes before it stopped the stage with a segmentation
-# fault, so the steps in between read placement parasitics.
-proc write_repair_step {file} {
-    set channel [open $file w]
-    foreach corner {SS FF} {
-        set setup [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0]
-        set hold [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0]
-        puts $channel [format "%s setup %.1f ps, hold %.1f ps" $corner \
-            [sta::time_sta_ui [get_property $setup slack]] [sta::time_sta_ui [get_property $hold slack]]]
-    }
-    close $channel
-    report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1 >> $file
-    set worst [lindex [find_timing_paths -path_delay max -scenes SS -sort_by_slack] 0]
-    set nets {}
-    foreach point [get_property $worst points] {
-        foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
-            lappend nets [get_full_name $net]
-        }
-    }
-    if {[catch {report_wire_length -net [lsort -unique $nets] -global_route -verbose -file $file.wires} message]} {
-        set channel [open $file.wires w]
-        puts $channel "report_wire_length failed: $message"
-        close $channel
-    }
-}
-write_repair_step $reports/groute_step1_repaired.txt
-estimate_parasitics -placement
-write_repair_step $reports/groute_step1_repaired_placement_rc.txt
 global_route -start_incremental
-detailed_placement -report_file_name $reports/groute_legalized.json
-estimate_parasitics -placement
-write_repair_step $reports/groute_step2_legalized_placement_rc.txt
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
-estimate_parasitics -global_routing
-write_repair_step $reports/groute_step3_rerouted.txt
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -192,6 +155,23 @@ foreach corner {SS FF} {
     report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack -digits 1 > $reports/groute_hold_$corner.txt
 }
 write_clock_report $reports/groute_clock.txt [top_port_registers]
+
+# Wires of the worst path
+# Route 07 ended this stage at -283.7 ps at SS after repair had reached -10.5 ps, with 540 ps on
+# one net of the worst path. The global route's length of each net on the worst path, by layer,
+# shows whether the incremental route took such a net round a detour. Queries of the timing
+# between the repair and the incremental route stopped OpenROAD with a segmentation fault, so
+# the repair's own figures stand in the log.
+set worst [lindex [find_timing_paths -path_delay max -scenes SS -sort_by_slack] 0]
+set worst_nets {}
+foreach point [get_property $worst points] {
+    foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+        lappend worst_nets [get_full_name $net]
+    }
+}
+if {[catch {report_wire_length -net [lsort -unique $worst_nets] -global_route -verbose -file $reports/groute_worst_wires.txt} message]} {
+    puts "the worst path's wire lengths were not written: $message"
+}
 write_metrics $reports/groute_metrics.txt
 
 # Antennas
