@@ -176,11 +176,12 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 place_along $names [evenly [llength $names] [expr {$corridor_top + 1}] [expr {$height - 1}]] $west_pin_layers vertical 0 1
 
-# South edge: each lane pin straight below the partition pin that it serves, so every net drops
-# 4 um without a jog. The pins then follow the partition's own pin order. Given the positions
-# sorted in the integration notes' order instead, each lane bit landed three pin slots west of
-# its partition pin, 48 nets a partition crossed one another in the gap, and detailed routing
-# found no path for some of them (DRT-0255, runs ems_route_01 and ems_route_02).
+# South edge: each lane and release pin five M3 tracks west of the partition pin that it serves.
+# Placement puts the port's buffer between the two, in the band under the partition, so both of
+# its wires run straight up on M3. The pins follow the partition's own order: in the integration
+# notes' order, 48 nets a partition crossed one another in the gap, and detailed routing found no
+# path for some of them (DRT-0255, runs ems_route_01 and ems_route_02).
+set band_offset [expr {$south_pin_tracks * 0.036}]
 dict for {lane inst} $partitions {
     set names [port_bits "rx_rst_n$lane rx_data$lane rx_valid$lane rx_clk$lane rel_valid$lane rel_handle$lane"]
     set keyed {}
@@ -195,7 +196,8 @@ dict for {lane inst} $partitions {
         error "[expr {[llength $names] - [llength $keyed]}] lane $lane pins reach no pin of [$inst getName]"
     }
     set keyed [lsort -real -index 0 $keyed]
-    place_along [lmap item $keyed {lindex $item 1}] [lmap item $keyed {lindex $item 0}] $south_pin_layers horizontal 0 1
+    place_along [lmap item $keyed {lindex $item 1}] [lmap item $keyed {expr {[lindex $item 0] - $band_offset}}] \
+        $south_pin_layers horizontal 0 1
 }
 
 # Notch edges: header vectors 0 to 3 up the inner vertical edge and 4 to 7 along the inner

@@ -20,49 +20,12 @@ set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# South pins on M3
-# Each lane and release pin sits straight below its partition pin, an M3 stub on the partition's
-# south edge, 72 nm from the next. On M5 and M7 every such net needed a via stack within that
-# pitch, and detailed routing found no path for the nets beside a worker's edge (DRT-0255, run
-# ems_route_03). Each of these ports moves to M3 where it stands, so that its net is one straight
-# M3 wire of 4 um. The floorplan places them on M5 and M7; the move is made here, ahead of global
-# routing, so that placement and the tree, which the layer does not change, are kept.
-set block [ord::get_db_block]
-set m3 [[ord::get_db_tech] findLayer M3]
-set m3_width [$m3 getWidth]
-set moved 0
-foreach bterm [$block getBTerms] {
-    if {![regexp {^(rx_rst_n|rx_data|rx_valid|rx_clk|rel_valid|rel_handle)\d} [$bterm getName]]} {
-        continue
-    }
-    set target ""
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "ems_port"} {
-            set target [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-        }
-    }
-    set pins [$bterm getBPins]
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    if {$target eq "" || [llength $pins] != 1 || $target != ([$box xMin] + [$box xMax]) / 2} {
-        error "port [$bterm getName] does not stand straight below a partition pin"
-    }
-    lassign [list [$box yMin] [$box yMax]] y_min y_max
-    odb::dbBPin_destroy [lindex $pins 0]
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m3 [expr {$target - $m3_width / 2}] $y_min [expr {$target + $m3_width / 2}] $y_max
-    $pin setPlacementStatus PLACED
-    incr moved
-}
-if {$moved != 8 * 48} {
-    error "moved $moved lane and release pins to M3, expected [expr {8 * 48}]"
-}
-puts "south pins: $moved lane and release pins on M3"
-
 # Pins on the routing tracks
 # The floorplan spreads the west and notch pins evenly, off the tracks of their layer, and
 # detailed routing found no path for notch pins of ports 4 to 6 beside a worker's edge
 # (DRT-0255, run ems_route_03). Each pin moves across its edge to the nearest track of its
 # layer; pins on one layer stand at least 0.47 um apart, so no two take the same track.
+set block [ord::get_db_block]
 set snapped 0
 foreach bterm [$block getBTerms] {
     set pins [$bterm getBPins]

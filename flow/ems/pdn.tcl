@@ -67,12 +67,12 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # South gap
-# The lane and release pins climb on M5 and M7 from the south edge to the partitions' pins 4 um
-# above. The grid's lowest M6 pair, the M5 stubs that the partitions cut from the straps, their via
-# stacks and the foot of each M7 strap all lay in that gap, and detailed routing found no way past
-# them for lane bits (DRT-0255, run ems_route_02). Above M2 the gap is left to signals: shapes and
-# vias wholly inside it go, and M7 straps start at its top. The rails stay, fed by the M5 straps
-# in the channels.
+# The lane and release nets climb on M3 from the south edge through their port buffers in the band
+# to the partitions' pins. The grid's lowest M6 pair, the M5 stubs that the partitions cut from the
+# straps, their via stacks and the foot of each M7 strap all lay in that gap, and detailed routing
+# found no way past them for lane bits (DRT-0255, run ems_route_02). Above M2 the gap is left to
+# signals: shapes and vias wholly inside it go, and M7 straps start at its top. The rails stay for
+# the band's rows, fed by the M5 straps in the channels.
 set block [ord::get_db_block]
 set gap_top [ord::microns_to_dbu $south_gap]
 proc overlaps {box boxes} {

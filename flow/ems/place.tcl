@@ -56,13 +56,141 @@ global_placement -density $place_density -pad_left $cell_padding -pad_right $cel
 source flow/ems_port/scan_stitch.tcl
 
 # Port buffers
-# Every port meets a buffer first, except the lanes and releases, whose pins sit 4 um below their
-# partition's own pins and its own port buffers. Buffered at the top as well, 46 of them crowded
-# the gap under each partition and the detailed router found no way to some pins (DRT-0255).
-# Their nets stay untouched for the rest of the flow. buffer_ports passes over inputs under case
-# analysis, so the scan controls get theirs by hand.
-set straight_nets [lmap port [get_ports {rx_data* rx_valid* rx_rst_n* rel_*}] {get_nets [get_full_name $port]}]
-set_dont_touch $straight_nets
+# Each lane and release port gets a buffer of its own in the band under its partition. The buffer
+# stands with its partition-side pin under the partition pin and its other pin over the die pin,
+# which the floorplan put a few M3 tracks further west, so both wires of a port run straight up
+# on M3 and no two cross. Release buffers are mirrored to bring their output to the west side.
+# Each buffer takes the lowest band row where it keeps a free site on either side, which stacks a
+# partition's 48 buffers nine rows deep. Left to the global placer, 46 buffers a partition in the
+# same gap stopped the detailed router (DRT-0255, runs ems_route_01 and ems_route_02).
+set block [ord::get_db_block]
+set site_width [ord::microns_to_dbu 0.054]
+set track [ord::microns_to_dbu 0.036]
+set core [$block getCoreArea]
+proc pin_centre {master name} {
+    set tallest 0
+    foreach mpin [[$master findMTerm $name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M1" && [$box getDY] > $tallest} {
+                set tallest [$box getDY]
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    return $centre
+}
+
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ems_port"} {
+        lappend partition_boxes [$inst getBBox]
+    }
+}
+set band_top [expr {[[lindex $partition_boxes 0] yMin] - [ord::microns_to_dbu [lindex [dict get $keep_outs ems_port] 1]]}]
+set band_rows {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= $band_top} {
+        lappend band_rows [list [[$row getBBox] yMin] [$row getOrient]]
+    }
+}
+set band_rows [lsort -integer -index 0 $band_rows]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+    }
+}
+
+set band_pins {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(rx_clk|rx_rst_n|rx_data|rx_valid|rel_valid|rel_handle)\d} [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "ems_port"} {
+            lappend band_pins [list [[$iterm getBBox] xCenter] $bterm $iterm]
+        }
+    }
+}
+set band_cells {}
+set band_nets {}
+foreach item [lsort -integer -index 0 $band_pins] {
+    lassign $item pin_x bterm iterm
+    set name [$bterm getName]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    if {[[[lindex [$bterm getBPins] 0] getBBox] xCenter] != $pin_x - $south_pin_tracks * $track} {
+        error "port $name does not stand $south_pin_tracks M3 tracks west of its partition pin"
+    }
+    if {$output} {
+        set master [[ord::get_db] findMaster $release_buffer]
+        set x [expr {$pin_x - [$master getWidth] + [pin_centre $master A]}]
+    } else {
+        set master [[ord::get_db] findMaster $lane_buffer]
+        set x [expr {$pin_x - [pin_centre $master Y]}]
+    }
+    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+    set left [expr {$x - $site_width}]
+    set right [expr {$x + [$master getWidth] + $site_width}]
+    set place ""
+    foreach row $band_rows {
+        set free 1
+        if {[dict exists $taken [lindex $row 0]]} {
+            foreach span [dict get $taken [lindex $row 0]] {
+                if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        if {$free} {
+            set place $row
+            break
+        }
+    }
+    if {$place eq ""} {
+        error "the band has no room for the buffer of $name"
+    }
+    lassign $place y orient
+    dict lappend taken $y [list $left $right]
+
+    set base [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block $master ${base}_buffer]
+    set inner [odb::dbNet_create $block ${base}_partition]
+    $iterm disconnect
+    $iterm connect $inner
+    if {$output} {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect [$bterm getNet]
+        set orient [dict get {R0 MY MX R180} $orient]
+    } else {
+        [$buffer findITerm A] connect [$bterm getNet]
+        [$buffer findITerm Y] connect $inner
+    }
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend band_cells ${base}_buffer
+    lappend band_nets $name ${base}_partition
+}
+if {[llength $band_cells] != 8 * 48} {
+    error "placed [llength $band_cells] port buffers in the band, expected [expr {8 * 48}]"
+}
+global_connect
+set_dont_touch [get_cells $band_cells]
+set_dont_touch [get_nets $band_nets]
+set band_levels [lsort -unique [lmap name $band_cells {[[$block findInst $name] getBBox] yMin}]]
+puts "port buffer band: [llength $band_cells] buffers in [llength $band_levels] rows"
+
+# Global placement keeps out of the band under each partition. The blockage is soft, since a hard
+# one takes the band's rows away and the legality check then finds its buffers and taps off the rows.
+foreach box $partition_boxes {
+    create_blockage -soft -region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$core yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns $band_top]]
+}
+
+# The other ports get theirs from buffer_ports. It passes over inputs under case analysis, so the
+# scan controls get theirs by hand.
 buffer_ports -inputs -outputs
 foreach name {scan_mode scan_en} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered

@@ -20,7 +20,9 @@ set keep_outs {
 
 # Outline, in um
 set core_margin 0.54
-set south_gap 4.0
+# The gap under the partitions holds the port buffer band: 13 rows below the keep-out, of which
+# the buffers take nine.
+set south_gap 5.0
 set port_count 8
 set port_channel 10.0
 set port_channel_limit 12.0
@@ -78,7 +80,12 @@ set notch_y [expr {round($height * (1 - $notch_height_share) / 0.27) * 0.27}]
 # Routing and pins
 set top_routing_layer M7
 set west_pin_layers {M4 M6}
-set south_pin_layers {M5 M7}
+# The lane and release pins are on M3, the layer of the partition pins above them. On M5 and M7
+# each of their nets needed a via stack within the partition pins' 72 nm pitch, and the router
+# found no path (DRT-0255, run ems_route_03). Each stands five M3 tracks west of its partition pin,
+# under the die-side pin of its port buffer.
+set south_pin_layers {M3}
+set south_pin_tracks 5
 set notch_west_pin_layers {M4 M6}
 set notch_south_pin_layers {M5 M7}
 set pin_sides {
@@ -101,6 +108,14 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.60
+
+# Port buffers of the lanes and releases, in the band under each partition. A lane bit and its
+# clock get the same size, so that their delays follow each other over the corners, and BUFx3 left
+# the least difference between bits of the sizes tried. A release output drives its 5 fF, and
+# BUFx6f keeps it within the 20 ps that the partition's release budget leaves to the top (run
+# ems_band_01).
+set lane_buffer BUFx3_ASAP7_75t_L
+set release_buffer BUFx6f_ASAP7_75t_L
 
 # One free site each side of every cell, in every placement stage. Two passes of detailed routing
 # left 13,790 violations, most of them end-of-line keep-out, spacing and shorts on M2 where the
