@@ -2,8 +2,8 @@ Rugao-EMS integration notes
 ===========================
 
 Rugao-EMS is placed once in each egress slice as a hard block with an L-shaped
-outline of 384.6 x 383.1 um. The egress pipeline that takes the header vectors
-sits in the notch at the north-east corner, 153.8 x 191.4 um, which the block leaves free of cells, routes and
+outline of 384.6 x 384.2 um. The egress pipeline that takes the header vectors
+sits in the notch at the north-east corner, 153.8 x 192.0 um, which the block leaves free of cells, routes and
 power. Ports, registers, ring frames and resets are specified in *Rugao-EMS
 interface*. These notes cover what the chip must provide and respect around the
 block.
@@ -21,35 +21,36 @@ horizontal ones. Buses run from bit 0 upward in that direction.
      - Stretch
      - Pins in order
    * - West
-     - At the height of the corridor, about y = 126 to 174 um
+     - At the height of the corridor, about y = 127 to 175 um
      - ``core_rst_n``, ``core_clk``, ``scan_clk``, ``scan_mode``, ``scan_en``,
        ``scan_in[39:0]``, ``scan_out[39:0]``
    * - West
-     - Beside the bank field, about y = 176 to 382 um
+     - Beside the bank field, about y = 177 to 383 um
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
        ``ring_out_valid``, ``ring_out_data``, then write ports 0, 1, 2 and 3,
        each as ``wr_validP``, ``wr_handleP``, ``wr_contextP``
    * - South
      - Under ``u_portK``, about x = 5 + 48K to 43 + 48K um
-     - Each pin straight below the partition pin that it serves, in the
+     - Each pin 0.18 um west of the partition pin that it serves, in the
        partition's order: ``rx_rst_nK``, ``rel_handleK`` bits 4, 8 and 2,
        ``rx_dataK[15:0]``, ``rx_clkK``, ``rx_dataK[31:16]``, ``rx_validK``,
        ``rel_handleK`` bits 9, 7 and 5, ``rel_validK``, ``rel_handleK`` bits 3,
        11, 1, 6, 0 and 10
    * - Notch, west edge
-     - x = 230.8 um, y = 192 to 383 um
+     - x = 230.8 um, y = 192.2 to 384.2 um
      - Header vector ports 0, 1, 2 and 3, each as ``hv_validK``, ``hv_readyK``,
        ``hv_dataK``
    * - Notch, south edge
-     - y = 191.7 um, x = 231 to 385 um
+     - y = 192.2 um, x = 231 to 385 um
      - Header vector ports 4, 5, 6 and 7, each as ``hv_validK``, ``hv_readyK``,
        ``hv_dataK``
 
 Port 0's header vector is the southmost on the notch's west edge because its
 partition is the farthest from the notch, which keeps its ``hv_ready`` wire
-short enough for the 290 ps budget. The lane and release pins sit 4 um below
-their partition, each at the x of its partition pin, so that no wire jogs in
-the gap, and each lane's clock sits among its data pins. Pins on the west and notch west edges use M4
+short enough for the 290 ps budget. The lane and release pins sit 5 um below
+their partition, each 0.18 um (five M3 tracks) west of its partition pin. The
+port's buffer stands between the two, so that no wire jogs in the gap, and each
+lane's clock sits among its data pins and passes the same size of buffer. Pins on the west and notch west edges use M4
 and M6, those on the notch south edge M5 and M7, and the lane and release
 pins on the south edge M3, the layer of the partition pins above them. Every
 pin sits on a routing track of its layer.

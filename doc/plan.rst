@@ -513,7 +513,7 @@ it, for at most 35% of the cells at each level.
 Floorplan
 ---------
 
-The outline is an L of about 385 x 383 um with a notch of about 154 x 191 um at
+The outline is an L of about 385 x 384 um with a notch of about 154 x 192 um at
 its north-east corner, where the egress pipeline sits. The notch is blocked for
 placement, routing and power. The sizes are derived under Die outline.
 
@@ -523,8 +523,11 @@ placement, routing and power. The sizes are derived under Die outline.
    * - Area
      - Size (um)
      - Contents
+   * - Port buffer band
+     - 8 x (36.1 x 4.1), under the partitions
+     - One buffer for each lane and release port, 48 a partition
    * - Partition row
-     - 8 x (36.1 x 121.0), channels of about 12 um, 4 um from the south edge
+     - 8 x (36.1 x 121.0), channels of about 12 um, 5.2 um from the south edge
      - ``u_port0`` (west) to ``u_port7`` (east)
    * - Corridor
      - full width x 50, above the partitions
@@ -541,6 +544,15 @@ Inside a partition the data flows from south to north. The lane pins, capture
 flops and FIFO sit at the south edge, the context buffer in the middle, and the
 request, response, configuration and header vector pins at the north edge, with
 the ``core_clk`` pin at the centre of that edge.
+
+Sign-off asks for a buffer at every port, and the lane and release ports get
+theirs in a band under their partition, placed by script. Each buffer stands
+with its partition-side pin under the partition pin that it serves, and the die
+pin lies 0.18 um (five M3 tracks) further west, under the buffer's other pin.
+A port then has two straight M3 wires, one on each side of its buffer, and no
+two ports share a track, although the partition's pins are only 72 nm apart.
+The die pins therefore keep the partition's pin order. The sizes are derived
+under Port buffer band.
 
 The banks go in pairs that face each other across a channel of about 11 um, the
 left one in MY and the right one in R0, and the pairs stand back to back. Write
@@ -592,7 +604,9 @@ between the capture clock and its data, and for that spread. We keep the flat 5%
 derate that the targets fix. *Flat and depth-based derating on short and long
 paths* shows that on short paths like these a flat derate costs little in
 absolute picoseconds. With a capture leaf near 80 ps of insertion it costs under
-10 ps here.
+10 ps here. At the top the lane bits and the lane clock each pass a buffer of
+the same size in the port buffer band, so the offset between them moves by only
+about 3 ps.
 
 The ``ring_clk`` and ``scan_clk`` trees are small and have no matching
 requirement in function. In shift mode, however, ``scan_clk`` drives the ring
@@ -749,11 +763,11 @@ makes all seven channels 11.682 um wide (run record ``ems_place_12``). Rounding
 each origin to the grid instead gave four channels of 12.258 um, over the limit
 (review finding C2).
 
-The height adds the partition row's 4 um offset, the partitions (121 um), the
-corridor (50 um), the bank field (204 um) and 4 um at the top, so H = 383 um.
-The notch then measures 154 x 191 um, 40% of the width and half the height, as
-the specification asks. The block covers 385 x 383 - 154 x 191 = 118,040 um\
-:sup:`2`.
+The height adds the partition row's 5 um offset, which holds the port buffer
+band (below), the partitions (121 um), the corridor (50 um), the bank field
+(204 um) and 4 um at the top, so H = 384 um. The notch then measures 154 x 192
+um, 40% of the width and half the height, as the specification asks. The block
+covers 385 x 384 - 154 x 192 = 118,272 um\ :sup:`2`.
 
 The corridor and the gap between the bank rows are set by routing, not by cell
 area. With a corridor of 30 um and a gap of 12 um, global routing of the placed
@@ -785,6 +799,35 @@ placement stages, so that the pins of neighbouring cells can be reached. At
 global route of the placed top the cap on the gap took the busiest M2 squares
 there from about 100% of their tracks to 80% (experiment at placement, before
 run ``ems_route_07``).
+
+Port buffer band
+~~~~~~~~~~~~~~~~
+
+Each partition has 48 lane and release pins on its south edge, 34 of them (the
+lane's data, valid and clock) in one run at a pitch of 72 nm. A BUFx3 is 0.324
+um wide, 0.432 um with its free site on each side, which is six pin pitches, so
+the buffers of that run need six rows. The release buffers are BUFx6f, 0.648
+um with their free sites, and the release bits next to ``rx_valid`` climb to
+the ninth row. The 5 um gap leaves 13 rows between the core's edge and the
+partitions' keep-out of 1.08 um, and the 4 um gap of the first floorplan had
+eight.
+
+The lane bits, ``rx_rst_n`` and ``rx_clk`` get BUFx3. Bit and clock take the
+same size, so their delays follow each other over the corners, and of the sizes
+tried BUFx3 left the least difference between bits. Against the straight wires
+of the first floorplan the band adds 19 to 22 ps to a lane bit and 16 to 18 ps
+to the clock at SS, 10 to 11 ps and 9 to 10 ps at FF. The bits then arrive
+about 3 ps later against their clock, and the lane's clock-to-data spread grows
+from 58.2 to at most 58.7 ps at SS (run record ``ems_band_01``). It grows
+because the clock's buffer is slower on its falling edge than on its rising one
+and the lane's widest pair has one flop on each edge. A release output drives
+the specification's 5 fF, and BUFx6f keeps it within the 20 ps that the
+partition's release budget (480 ps against the specification's 460) leaves to
+the top: it adds 13 to 18 ps at SS, BUFx3 up to 21.9 ps.
+
+The partition's pins stay at their pitch. The band routes with them as they
+are, and spreading them would move the lane's capture cluster and its measured
+spread, which has 1.9 ps left under the budget.
 
 Core clock insertion
 ~~~~~~~~~~~~~~~~~~~~
@@ -939,8 +982,8 @@ value names the run under ``runs/`` that made it.
      - 36.2 x 121.0 um (59.6% placed)
      - ``ems_port_place_05``
    * - Outline W x H
-     - 385 x 383 um
-     - 384.6 x 383.1 um
+     - 385 x 384 um
+     - 384.6 x 383.1 um, before the port buffer band
      - ``ems_place_11``
    * - Longest request-to-grant wait
      - 8 cycles
@@ -981,13 +1024,15 @@ The outline that the layout uses, for the locked limits:
      - Outline
      - Utilization it gives
    * - ``ems``
-     - Bounding box 384.6 x 383.1 um from the origin, an L with the notch in
-       the north-east corner, 153.8 x 191.4 um from (230.796, 191.7) to
-       (384.6, 383.1); 117,902.9 um\ :sup:`2`
-     - Banks, partitions and standard cells cover 57.4% of the L (57,430.1
-       um\ :sup:`2` of macros and 10,263.2 um\ :sup:`2` of cells after the
-       tree, run ``ems_cts_02``); the standard cells fill 19.0% of the rows
-       between the macros
+     - Bounding box 384.642 x 384.210 um from the origin (147,783 um\
+       :sup:`2`), an L with the notch in the north-east corner, 153.8 x 192.0
+       um from (230.796, 192.24) to (384.642, 384.21); 118,249.5 um\
+       :sup:`2`
+     - Banks, partitions and standard cells covered 57.4% of the L before the
+       port buffer band raised it by 1.08 um (57,430.1 um\ :sup:`2` of macros
+       and 10,263.2 um\ :sup:`2` of cells after the tree, run
+       ``ems_cts_02``); the standard cells fill 19.0% of the rows between the
+       macros
    * - ``ems_port``
      - 36.126 x 120.96 um (4,369.8 um\ :sup:`2`), core 4,201.3 um\ :sup:`2`
      - 59.6% of the core placed, 65.8% routed (runs ``ems_port_place_05``,

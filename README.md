@@ -45,7 +45,7 @@ every figure that involves it is an estimate.
 | Cells, `ems` | estimate 19,000, ceiling 38,000 (size check 1.5 x 38,000) | 48,084 at synthesis, within the size check; 57,827 placed, 67,969 after the tree | `ems_place_12`, `ems_cts_02` tree 06 |
 | Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
 | Partition outline | 58% at start | 36.2 x 121.0 um, 59.6% placed, 65.8% routed | `ems_port_signoff_01` |
-| Top outline | L, notch 40% W x 50% H | 384.6 x 383.1 um, notch 153.8 x 191.4 um | `ems_place_11`, 580347e |
+| Top outline | L, notch 40% W x 50% H | 384.6 x 384.2 um, notch 153.8 x 192.0 um, with the port buffer band (384.6 x 383.1 um before it) | `ems_band_01`, b48e00a; `ems_place_11`, 580347e |
 | Channels between partitions | <= 12 um | 11.682 um, all seven (12.258 um for four in `ems_place_11`) | `ems_place_12`, e095619 |
 
 ## Status
@@ -65,12 +65,14 @@ SIGNOFF OPEN (not signed off) with 21 checks passed, and every miss stands in
 density cap in `ems_route_05`), most of them in the gap between the two bank
 rows. The design as a whole is not signed off.
 
-Three changes for the next route are committed but not yet routed: padded
+Four changes for the next route are committed but not yet routed: padded
 cells with the crossbar cap extended over the bank-row gap, a delayed ring
 tree for shift-mode hold (both through global route in `ems_route_07`, commit
-4ce8d02), and a denser power grid that the drop analysis of `ems_ir_01` puts
+4ce8d02), a denser power grid that the drop analysis of `ems_ir_01` puts
 at 0.91% on VDD and 1.02% on VSS, against 3.57% and 3.11% for the old grid
-(commit 22d8b2c). The figures of this README come from the runs named in
+(commit 22d8b2c), and a band of port buffers under the partitions, which
+raises the outline by 1.08 um (commit b48e00a, placed and routed on one
+partition column and placed on the top in `ems_band_01`). The figures of this README come from the runs named in
 them, at the commits named. The RTL is frozen at commit 724f9b4 (see the plan,
 *RTL freeze and outline*).
 
@@ -162,10 +164,12 @@ Open:
   not seen its M8 and M9, which are 64% metal at the wide-metal spacing.
 - Sign-off's electrical check: up to 114 pins over the 320 ps slew limit
   (453.7 ps at SS) and one output over its capacitance limit by 0.9 fF, on
-  nets of the unclean route (`ems_signoff_02`); 376 lane and release ports go
-  straight to their partition's pins, whose own port buffers sit inside the
-  partition, since buffers at the top crowded the 4 um gap and stopped the
-  router (`ems_route_01`, `ems_route_02`). Sign-off's clock check: one bank
+  nets of the unclean route (`ems_signoff_02`); on that route the 376 lane
+  and release ports go straight to their partition's pins. The port buffer
+  band of commit b48e00a gives each its own buffer, placed by script in a
+  5 um gap. One partition column routed with no violation, and the lane's
+  clock-to-data spread went from 58.2 to 58.7 ps at SS against 60; the top
+  has been placed with it but not routed (`ems_band_01`). Sign-off's clock check: one bank
   output register on a port path is clocked 47.4 ps after the mean at SS
   (limit 41.7 ps); the clock-pin slew of the first run now passes
   (`ems_signoff_02`).
