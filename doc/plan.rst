@@ -825,9 +825,11 @@ the specification's 5 fF, and BUFx6f keeps it within the 20 ps that the
 partition's release budget (480 ps against the specification's 460) leaves to
 the top: it adds 13 to 18 ps at SS, BUFx3 up to 21.9 ps.
 
-The partition's pins stay at their pitch. The band routes with them as they
-are, and spreading them would move the lane's capture cluster and its measured
-spread, which has 1.9 ps left under the budget.
+The partition's pins stay at their pitch, since the band routes with them as
+they are. With the lane pins 0.288 um apart, across the width of the capture
+cluster, the partition routed clean but its own lane spread rose from 58.1 to
+74.8 ps at SS on extracted parasitics, over the budget (run record
+``ems_band_01``).
 
 Core clock insertion
 ~~~~~~~~~~~~~~~~~~~~

@@ -153,4 +153,35 @@ The floorplan check passed all 24 items on the placed top, and the early
 sign-off on it read SIGNOFF PARTIAL with placement (taps), exceptions,
 constrained and sdc passed.
 
+Spreading the partition's south pins was tried once, to see what the band
+would save at the partition's cost. The 34 lane pins were placed 0.288 um apart
+(9.5 um, about the width of the capture cluster) instead of 72 nm, and the
+partition ran from synthesis to its final views with nothing else changed. It
+routed clean, but the lane's spread on extracted parasitics broke its budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, own report
+     - Pins at 72 nm (``ems_port_signoff_01``)
+     - Lane pins at 0.288 um
+   * - Lane spread at SS, setup / hold side (ps, budget 60)
+     - 58.1 / 49.8
+     - **74.8** / **66.8**
+   * - Lane spread at FF (ps)
+     - 34.3 / 35.1
+     - 41.7 / 39.2
+   * - Lane spread at SS after the tree, placement parasitics (ps)
+     - 29.6
+     - 30.6
+   * - ``rx_clk`` insertion at SS (ps)
+     - 202.0
+     - 199.6
+   * - Setup / hold at SS (ps)
+     - +6.2 / +25.4
+     - +10.8 / +10.5
+
+The partition's pins therefore stay at their pitch, and the band takes the
+72 nm pitch as it is.
+
 Not run: the top's clock tree, routing, extraction and sign-off with the band.
