@@ -24,21 +24,23 @@ Outline
      - Outline
      - Placement
    * - ``ems``
-     - Bounding box 384.642 x 383.130 um (147,368 um\ :sup:`2`) from the
-       origin. The notch runs from (230.796, 191.700) to the north-east
-       corner, 153.846 x 191.430 um.
+     - Bounding box 384.642 x 384.210 um (147,783 um\ :sup:`2`) from the
+       origin. The notch runs from (230.796, 192.240) to the north-east
+       corner, 153.846 x 191.970 um.
      - Routes on M1 to M7. The notch is kept free of cells, routes and power
        on every layer.
    * - ``ems_port``
      - 36.126 x 120.960 um
-     - Eight copies in one row, 4.032 um above the south edge, ``u_portK``
+     - Eight copies in one row, 5.184 um above the south edge, ``u_portK``
        from x = 6.912 + 47.808K um, with channels of 11.682 um (run
        ``ems_place_12``). Routes on M1 to M6.
 
-The height can grow by about 4 um for a band of port buffers along the south
-edge. The die-area goal of the limits (149,000 um\ :sup:`2`) allows a height of
-up to about 387.4 um at this width. The band is not yet in the layout, so the
-figures above and the pin positions below are those of the present outline.
+The outline holds a band of port buffers along the south edge, under the
+partitions, which made it 1.08 um taller than the first layout (383.130 um)
+and stays within the die-area goal of 149,000 um\ :sup:`2`. The band has been
+placed and routed on one partition column (run ``ems_band_01``) but not yet
+routed on the whole top, so the figures of the top below come from the
+outline without it.
 
 Pins
 ----
@@ -57,12 +59,12 @@ its layer.
      - Layers
      - Pins in order
    * - West
-     - y = 126.0 to 174.0, beside the corridor
+     - y = 127.0 to 175.0, beside the corridor
      - M4, M6 alternating
      - ``core_rst_n``, ``core_clk``, ``scan_clk``, ``scan_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
    * - West
-     - y = 176.0 to 382.1, beside the bank field
+     - y = 177.0 to 383.2, beside the bank field
      - M4, M6 alternating
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
        ``ring_out_valid``, ``ring_out_data``, then write ports 0 to 3, each as
@@ -72,12 +74,12 @@ its layer.
      - M3
      - Lane K and release K, 48 pins (below)
    * - Notch, west edge
-     - x = 230.796, y = 192.7 to 382.1
+     - x = 230.796, y = 193.2 to 383.2
      - M4, M6 alternating
      - Header vector ports 0 to 3, each as ``hv_validK``, ``hv_readyK``,
        ``hv_dataK``
    * - Notch, south edge
-     - y = 191.7, x = 231.8 to 383.6
+     - y = 192.24, x = 231.8 to 383.6
      - M5, M7 alternating
      - Header vector ports 4 to 7, each as ``hv_validK``, ``hv_readyK``,
        ``hv_dataK``
@@ -86,9 +88,10 @@ Port 0's header vector takes the lowest pins on the notch's west edge because
 its partition is the farthest from the notch, which keeps its ``hv_ready`` wire
 short enough for the 290 ps budget.
 
-Each lane and release pin of the top stands 4 um straight below the partition
-pin that it serves, so the south edge follows the partition's own south-edge
-order. The lane's 32 data bits and valid form one group with ``rx_clk`` in the
+Each lane and release pin of the top stands 5 um below the partition pin that
+it serves and 0.18 um (five M3 tracks) west of it, with the port's buffer
+between the two, so the south edge follows the partition's own south-edge
+order and no wire jogs in the band. The lane's 32 data bits and valid form one group with ``rx_clk`` in the
 middle, from west to east ``rx_data[0]`` to ``rx_data[15]``, ``rx_clk``,
 ``rx_data[16]`` to ``rx_data[31]`` and ``rx_valid``. The pin placer puts
 ``rx_rst_n``, ``rel_valid`` and ``rel_handle`` beside that group, and places the
