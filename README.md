@@ -116,8 +116,9 @@ Closed:
 - The project's own checks in CI: the floorplan and scan check of the placed
   partition, the four-state simulation (`make fourstate`) and the scan shift
   simulation of the partition's chains (`make scan-shift`), each with a bad
-  input that it must reject. Outside CI: the scan shift simulation of the top's
-  40 chains (15 minutes), flat timing (`make flat-timing`), the bump sites for
+  input that it must reject. Outside CI: the four-state simulation of both
+  levels' synthesized netlists (`make fourstate-netlist`, a minute after
+  synthesis), the scan shift simulation of the top's 40 chains (15 minutes), flat timing (`make flat-timing`), the bump sites for
   the top's drop analysis (`make ems-bumps`) and the sum of the two levels'
   drops (`make ir-sum`).
 
@@ -215,6 +216,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur`
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make probe` | The probe bench: request-to-grant waits, read latency, lost return slots |
 | `make fourstate` | Four-state simulation of the top's RTL after reset |
+| `make fourstate-netlist` | The same on both levels' synthesized netlists with the kit's cell models (outside CI) |
 | `make scan-shift` | Scan shift simulation of a placed level's chains (`SCAN_LEVEL`, `SCAN_ODB`) |
 | `make flat-timing` | Both levels timed flat at SS and FF: insertion, skew, port-register spread, the per-lane capture report of all eight lanes, worst slack per clock (`FLAT_TOP_NETLIST`, `FLAT_TOP_SPEF` until the top is routed) |
 | `make ems-bumps` | Writes the top's bump sites from its power grid and fails when `signoff/ems_power.toml` differs |
