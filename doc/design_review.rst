@@ -390,9 +390,9 @@ push, and a queue without the handle compare.
        enters the queue, and the list of ways in which the RTL differs from
        the model leaves out the later first nomination.
      - minor
-     - Model checking document corrected. The model was not run with the
-       later nomination.
-     - Bank pipeline model, not run again
+     - Model checking document corrected. The model now follows the allocator
+       as built, with the later nomination.
+     - Bank pipeline model, ``bank_pipeline`` run
    * - B6
      - *Rugao-EMS plan*, Read pipeline, gives the 105 ps miss as run
        ``ems_place_06``, but it was measured in ``ems_place_08``. Its table
@@ -421,8 +421,10 @@ push, and a queue without the handle compare.
        the nominee register, which kept it.
      - minor
      - Open
-     - None. The probe does not count sit-outs that leave a port without a
-       nominee.
+     - Bank pipeline model, ``bank_pipeline_sit_out`` (the case) and
+       ``bank_pipeline_sit_out_next`` (the check on the next cycle's blocked
+       bits, one bank). Probe figures ``sit_outs`` and
+       ``sit_outs_without_nominee``, reported and not failed.
 
 Review of the taller outline and its clocking
 ---------------------------------------------

@@ -6,15 +6,16 @@ handle or one resource. The handle protocol model follows a handle of one port
 through write, notice, read, release and reuse, message by message. The bank
 pipeline model steps one bank with its request queues, allocator and return
 path through every ``core_clk`` edge. Both were written from the plan before
-the allocator RTL, at the smallest sizes at which requests collide, and both
-pass. Switches in the models put back a rule of the earlier plan or drop an
-assumption, and the runs with a switch set show the counterexamples that made
-us change the plan.
+the allocator RTL, at the smallest sizes at which requests collide. The bank
+pipeline model has since been brought to the allocator as built, and both
+models pass. Switches in the models put back a rule of the earlier plan, drop
+an assumption or change a rule under review, and the runs with a switch set
+show the counterexamples.
 
 The models are ``model/murphi/handle_protocol.m`` and
 ``model/murphi/bank_pipeline.m``. ``make model`` runs them outside CI. It
 translates each model with rumur (the Debian package, version 2025.02.02),
-compiles the verifier with ``cc -std=c11 -O2 -mcx16``, runs it on two threads
+compiles the verifier with ``cc -std=c11 -O2 -mcx16``, runs it on four threads
 with a limit of 300 s and keeps the logs in ``build/model``. A run passes when it ends with its expected
 outcome, which is "No error found" for the models as designed and the named
 error for each switch. A run that cannot be built, crashes or reaches the limit
@@ -127,35 +128,43 @@ Bank pipeline model
 -------------------
 
 One rule is one ``core_clk`` edge. Its parameters are the inputs at that edge: a
-write on the write port or none, and a request on each of the two read ports or
-none. The rule computes every register's next value from the present state, by
-the plan's tables.
+write on the write port or none, and a push into each of the two request
+queues or none. The rule computes every register's next value from the
+present state as ``ems_write_port``, ``ems_request_queue``, ``ems_allocator``,
+``ems_bank`` and ``ems_return_port`` do, so the allocation cycle starts from
+the registered nominees, and each queue works out the next nomination for the
+grant's outcome.
 
 .. list-table::
    :header-rows: 1
 
-   * - Plan
+   * - RTL
      - Model state
-   * - wi, w0, w1
+   * - ``wi``, ``w0``, ``w1`` of the write port
      - ``wi``, ``w0``, ``w1`` (handle and word)
-   * - Top request queue (edge 1) with its blocked bits, and the nominee register (edge 2)
-     - ``queue``, ``queue_count``
-   * - Busy bit of the bank
-     - ``busy``
-   * - Round-robin pointer
-     - ``priority``
-   * - Return credit
-     - ``credit``
-   * - Bank command register (w2, edge 3)
+   * - Queue entries, ``entry_valid`` and the age matrix
+     - ``queue.count`` and ``queue.entry``, oldest first
+   * - ``entry_blocked``, ``entry_sat_out``
+     - ``entry.blocked``, ``entry.sat_out``
+   * - ``nominee`` and ``bank_request``
+     - ``queue.nominee``
+   * - ``overtaken``
+     - ``queue.overtaken``
+   * - ``credit`` and ``granted_last``
+     - ``queue.credit`` (free credits before the last grant is charged) and
+       ``queue.granted_last``
+   * - ``last_grant`` of each bank
+     - ``last_grant``
+   * - Bank command register
      - ``command``, a read with port, handle and expected word, or a write
-   * - SRAM access (w3, edge 4)
+   * - SRAM access and ``read_port``
      - ``memory``, ``sram``
-   * - Bank output register (edge 5)
+   * - Bank output register
      - ``output``
-   * - Return buffer (edge 6)
+   * - ``buffer_full`` and its pointers
      - ``buffer_count``
-   * - Return register, beats 0 and 1 (edges 6 to 8)
-     - ``beat``
+   * - ``rsp_valid`` and ``rsp_last``
+     - ``low_beat``
 
 .. list-table::
    :header-rows: 1
@@ -175,21 +184,25 @@ the plan's tables.
    * - Request queue entries per port
      - 4
      - 2
-   * - Return credit per port
-     - 4
-     - 2, and 4 in the design credit run
+   * - Return credits per port
+     - 5
+     - 5
    * - Return buffer entries per port
-     - 2
-     - 1, and 2 in the design credit run
+     - 3
+     - 3
+   * - Write ports
+     - 4
+     - 1
 
-Two ports make grants collide at the bank. With two handles in the bank, a write
-to one holds reads of the other only through the busy bit, so the two rules
-are checked apart. Two queue entries let a port nominate a younger request past
-a blocked older one. Two credits are the fewest with which a port is granted in
-consecutive cycles, so that a word has to wait in the return buffer. With one
-credit the buffer is never used. The design credit run uses four credits and
-two buffer entries, and writes only one of the two handles to stay within the
-time limit.
+Two ports make grants collide at the bank, and their classes and the
+round-robin pointer decide between them. With two handles in the bank, a write
+to one holds reads of the other only through the bank compare with w0, so the
+handle and bank compares are checked apart. Two queue entries let a port
+nominate a younger request past a blocked older one, let a losing nominee sit
+out while the other entry is eligible, and let the oldest entry be overtaken
+twice as younger entries come and go. The credits and the return buffer are
+the design's, so a port is urgent and critical at the design's counts and the
+buffer is checked at its real depth.
 
 .. list-table::
    :header-rows: 1
@@ -204,18 +217,33 @@ time limit.
      - A read and a write must not load the command register at the same edge,
        and no port may receive two words in one cycle.
    * - Credit
-     - No grant without credit. For each port, credit plus the words between
-       grant and return register equals the credit limit in every state. The
-       return buffer never overflows.
-   * - Deadlock
-     - Twelve cycles after the last write and request, every queue is empty,
-       every credit is back and both return registers are empty.
+     - No grant without credit once the last grant is charged. For each port,
+       the free credits plus the words between grant and return register equal
+       five, plus one while the last grant is not yet charged. The return
+       buffer never overflows, and no request is pushed into a full queue.
+   * - Drain
+     - From every state, 13 edges without writes and requests leave every queue
+       empty and every credit back, with no low beat left in a return
+       register.
+   * - Sit-out (switch ``CHECK_SIT_OUT_NOMINEE``)
+     - A nominee that sits out leaves its port a nominee in the next cycle.
 
-Two reads cannot meet at the command register or the bank output register in
-this model, because the bank grants one read per edge and each stage holds a
-word for one cycle. The model carries no data beyond the SRAM, so a whole word
-is checked only through the rules that keep words apart (one word per port per
-cycle, and the return register rule below).
+The drain is checked by a rule that leaves the state as it is and runs 13 idle
+edges on a copy, so it costs one check per state. A count of idle cycles kept
+in the state instead would multiply the states by up to 13. Errors on the idle edges are reported against that rule, which is why the
+counterexample runs turn the drain check off, so that their traces show every
+edge.
+
+To fit in the time limit, the model takes out state that cannot change an
+outcome. Every word of a handle is inverted whenever its memory word is 1,
+since only a word's agreement with the others counts. Of two states that
+differ only in the port numbers, the one whose port 0 has the lower key is
+kept. The return register is either sending a low beat or not, because the
+register acts alike when it is empty and when it sends a high beat. The count
+of overtaking grants stops at 2, where the RTL's stops at 3 with the same
+effect. With the reductions on, a trace may swap the port numbers from one
+state to the next, so the short counterexample runs turn them off
+(``REDUCE``).
 
 What we had to decide:
 
@@ -223,48 +251,40 @@ What we had to decide:
   write returns the wrong word. A read that missed two writes at once would go
   unseen, but the same fault shows on the path that leaves out the older
   write.
-- The return register takes the buffer head, or the arriving word when the
-  buffer is empty, at an edge where it is empty or its high half leaves. Taking
-  the bypass whenever the buffer is empty would overwrite a word between its
-  beats. The RTL must use this condition.
-- A credit comes back at the edge where its word enters the return register,
-  and a grant can use it from the next cycle.
-- A port nominates only while it holds credit, and only its oldest eligible
-  request. After a grant the other port has priority at that bank.
-- Every queue entry's blocked bit is computed again at every edge, and the
-  queue keeps age order when a grant takes an entry from the middle.
-- The queue takes a request whenever it has room. The registered
-  ``req_ready`` of the design lowers earlier, which only removes cases.
+- Queue entries are kept in age order rather than in slots. The RTL pushes into
+  the lowest free slot and orders by the age matrix, and no rule reads a slot
+  number, so both give the same nominations.
+- The registered ``req_ready`` equals "granted in the last cycle, or the queue
+  is not full", so it is computed rather than stored.
+- The class of a port is read from its credit count before the last grant is
+  charged, as in the RTL. A port granted in the last cycle with three credits
+  counted is still critical, although only two are free.
+- The model starts from reset and is never reset again. Resets are the handle
+  protocol model's concern.
 - Foreign writes are not modeled. They are dropped in wi, and a queue entry is
   compared only with the write port named by its ``h[11:10]``, so a foreign
   write cannot block a read.
 
-The allocator RTL (``ems_request_queue``, ``ems_allocator``) differs from the
-model in four ways, none of which changes what the model checks. It registers
-each nomination a cycle ahead, so a request is first nominated in the second
-cycle after it enters the queue where the model nominates it in the first. We
-take that to remove interleavings rather than add any, since a request that
-waits a cycle is a case the model already covers through lost grants, but the
-model has not been run with the later nomination. It folds the
-busy bit into each entry's blocked bit, which compares the handle with wi and
-the bank with w0, and that gives the same eligibility because a write to the
-handle in w1 is also a write to its bank. It charges a grant to the credit
-count one cycle late and allows for that when it nominates. Its banks prefer
-starving, critical and urgent ports before round-robin. Any choice among the
-nominees keeps the data, collision and credit checks, but the drain bound of 12
-cycles holds only for plain round-robin.
+The model leaves out:
 
-The model leaves out further banks. A second bank would add a nominee in
-another bank and words from two banks for one port in one cycle, which the rule
-of one nominee per port already excludes. A run with two banks and three handles
-did not finish within the limit (see Results). It also leaves out the other
-write ports, which never meet at a bank, the data on the return side, the
-partition response register, SEC-DED encoding and ``INJECT``.
+- Further banks and queue entries. With one bank the other entry of a port
+  that sits out is in the same bank, so a sit-out that offers another bank is
+  not modeled, nor are two grants at two banks in one cycle. The case in which
+  a sit-out and the hold for the oldest entry meet needs two banks and three
+  queue entries (see Counterexamples), and the run that finds it takes 17
+  minutes (see Results).
+- The other write ports and the other six ports.
+- Starvation under traffic that never stops. The drain is checked only once
+  writes and requests stop, so a read that loses its bank to new requests for
+  ever is not seen here. The probe bench fails any read that waits in the
+  queue for more than 64 cycles.
+- The data on the return side, tags, the partition response register, SEC-DED
+  and ``INJECT``.
 
 Results
 -------
 
-``make model`` on this machine, two threads each:
+``make model`` on this machine, four threads each, 8 minutes in all:
 
 .. list-table::
    :header-rows: 1
@@ -278,11 +298,11 @@ Results
      - as designed
      - no error
      - 162,420
-     - 3 s
+     - 2 s
    * - ``handle_protocol_lane_flush``
      - ``FLUSH_ON_LANE_RESET``
      - credit count invariant fails
-     - 151
+     - 92
      - 0 s
    * - ``handle_protocol_lane_flush_stop``
      - ``FLUSH_ON_LANE_RESET``, count invariant removed
@@ -292,31 +312,36 @@ Results
    * - ``handle_protocol_core_keep``
      - ``KEEP_CONTEXTS_OVER_CORE_RESET``
      - read does not return the last write
-     - 9,273
+     - 10,803
      - 0 s
    * - ``bank_pipeline``
-     - as designed
+     - as built
      - no error
-     - 1,819,476
-     - 87 s
-   * - ``bank_pipeline_design_credit``
-     - 4 credits, 2 buffer entries, one handle written
+     - 2,883,726
+     - 186 s
+   * - ``bank_pipeline_sit_out``
+     - as built, ``CHECK_SIT_OUT_NOMINEE``
+     - a sit-out leaves its port without a nominee
+     - 1,674
+     - 0 s
+   * - ``bank_pipeline_sit_out_next``
+     - ``CHECK_SIT_OUT_NOMINEE``, ``SIT_OUT_FROM_NEXT_BLOCKED``
      - no error
-     - 753,716
-     - 30 s
+     - 2,734,998
+     - 184 s
    * - ``bank_pipeline_short_buffer``
-     - 4 credits, 1 buffer entry, one handle written
+     - 2 buffer entries
      - return buffer overflow
-     - 249,575
-     - 6 s
-   * - ``bank_pipeline_w0_only``
-     - ``BLOCK_FROM_W0_ONLY``
+     - 1,315,557
+     - 57 s
+   * - ``bank_pipeline_from_w0``
+     - ``COMPARE_FROM_W0``
      - read misses a write that reached w0
-     - 1,097
+     - 483
      - 0 s
 
 State counts of the counterexample runs vary a little from run to run, because
-the two threads find the error in different orders.
+the threads find the error in different orders.
 
 We also ran these configurations by hand. They are not part of ``make model``.
 
@@ -325,16 +350,18 @@ We also ran these configurations by hand. They are not part of ``make model``.
 
    * - Configuration
      - Outcome
-   * - Bank pipeline, 4 credits, 2 buffer entries, both handles written,
-       drain checked at 16 cycles
-     - No error, 6,532,908 states in 365 s, past the limit
-   * - Bank pipeline, 2 banks, 3 handles, writes to one bank only
-     - Stopped at 300 s with 13.9 million states explored and 5.8 million
-       waiting
-   * - Bank pipeline, 2 credits, no buffer entry
-     - Return buffer overflow
-   * - Bank pipeline, drain within 11 cycles, 2 or 4 credits
-     - Drain check fails, so 12 cycles is the bound at these sizes
+   * - As built, drain within 12 edges
+     - Drain check fails, so 13 edges is the bound at these sizes
+   * - ``SIT_OUT_FROM_NEXT_BLOCKED`` and ``CHECK_SIT_OUT_NOMINEE``, drain
+       check off, 2 banks and 3 handles
+     - Stopped at 600 s with 10.0 million states explored, undecided
+   * - The same, writes to one handle only
+     - Stopped at 1,200 s with 21.0 million states explored, undecided
+   * - The same, 3 credits and 1 buffer entry
+     - No error, 4,289,868 states in 249 s
+   * - The same, 3 queue entries
+     - A sit-out leaves its port without a nominee, 27,070,368 states in
+       1,026 s
 
 Counterexamples and tests
 -------------------------
@@ -373,15 +400,56 @@ cycles before ``core_rst_n`` falls, writes it again at the fourth edge after the
 reset with a word that differs in every bit, and sends its notice. The read
 must return the new word.
 
-Blocked bit from w0 alone
+Sit-out without another nominee
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is finding B8 of *Rugao-EMS design review*, which the model shows with the
+sit-out check as built. Both ports queue a read of handle 0, and port 1 also
+queues a read of handle 1. Writes to handle 0 hold the reads until both ports
+nominate their read of handle 0, and at the edge that registers those
+nominations a write to handle 1 enters wi. In the next cycle both ports are
+critical, with five credits free, and the bank grants port 0. Port 1's nominee
+lost, and the registered blocked bit of its read of handle 1 is clear, so the
+nominee sits out. The hazard compare of the same cycle finds handle 1 in wi, so
+that read is blocked in the next cycle and port 1 nominates nothing. The losing
+read has also spent its one sit-out.
+
+With the check reading the next cycle's blocked bits (the hazard compare), the
+run ``bank_pipeline_sit_out_next`` finds no such case and no other error, at
+the model's sizes. The probe bench counts the sit-outs and those after
+which the port nominates nothing (``sit_outs``, ``sit_outs_without_nominee``).
+With the present request queue, seeds 1 to 45 of the ``random`` run give 291
+of 1,483 sit-outs without a nominee. With the check changed in a trial copy of
+the RTL they give 2 of 1,669, on seeds 7 and 24, in a case that one bank
+cannot reach. The port was granted in the cycle before, so its credit falls
+below critical as the last grant is charged, its oldest entry has been overtaken
+twice, and that oldest entry is the nominee that lost. A write in w0 to another
+handle of its bank blocks it in the next cycle, while no write in wi holds the
+bank after that, so the hold for the oldest entry keeps the port from
+nominating the entry that the sit-out was meant to offer. In the same trial
+seed 26 no longer loses a return slot and seed 14 loses one instead (2.0003
+cycles per vector), so the change leaves finding B1 where it was.
+
+The model finds this case only with two banks (handles 0 and 2 in bank 0,
+handle 1 in bank 1) and three queue entries: the oldest entry, the younger one
+granted in the cycle before and the one that the sit-out offers. We cut the
+credits to three and the buffer to one entry for that run, which keeps the
+port critical at three counted credits and lets the charge of the last grant
+take it below. It took 17 minutes, so it stays out of ``make model``.
+
+Test: the probe bench figures above. They are reported, not failed, while B8 is
+open.
+
+Hazard compare without wi
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is the earlier plan's allocation rule without wi (*Rugao-EMS design
-review*, S1). At edge 1 a write to handle 0 enters w0, and both ports' requests
-for handle 0 enter their queues. Their blocked bits come from w0 as it was
-before the edge, which was empty. In the next cycle the write sits in w0 and
-the requests are eligible, so port 0 is granted, expecting the new word. At
-edge 2 the read takes the command register and the write moves to w1. At edge 3
+This is the earlier plan's allocation rule, which took the blocked bit from w0
+alone (*Rugao-EMS design review*, S1), in the form it takes with the registered
+nomination: the compare leaves out the handle in wi. At edge 1 a write to
+handle 0 enters wi, and both ports push a read of handle 0. The compare in the
+next cycle sees no write, so both reads are nominated at edge 2, as the write
+moves to w0. In the next cycle port 0 is granted, expecting the new word. At
+edge 3 the read takes the command register and the write moves to w1. At edge 4
 the SRAM returns the old word, and the write reaches the SRAM one edge later.
 
 At the ports the old word is allowed here, because the write came long after
@@ -399,14 +467,17 @@ edge, many cycles before the request reaches the top. A write at the edge at
 which the top takes the request is not tested at the ports, because the bench
 cannot see that edge and the interface allows either word there.
 
-Return buffer of one entry
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Return buffer of two entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This run checks the plan's sizing of the return buffer rather than an earlier
-rule. With four credits, port 0 is granted at four edges in a row. Its words
-arrive at four edges in a row while the return register sends one word every
-two cycles, so two words wait at once and a one-entry buffer overflows. With
-two entries, as the plan has, the design credit run finds no overflow.
+This run checks the sizing of the return buffer rather than an earlier rule.
+The shortest trace, 19 edges long, grants port 0 in two of every three
+cycles, with a write to the bank in the third. Its words arrive faster than
+the return register sends them, one every two cycles, so its backlog grows
+until all five credits are out. Then a word reaches the port while the
+register sends a high beat and both buffer entries are full. With three
+entries, as built, the ``bank_pipeline`` run finds no
+overflow.
 
 Test: ``ems_return_port`` asserts in every simulation that no word is pushed
 into a full return buffer. The ``workload`` run is where it matters, since ports

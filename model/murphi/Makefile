@@ -8,7 +8,7 @@ OUT := $(abspath $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP)/$(BUILD))/model)
 RUMUR ?= rumur
 CC = cc
 CFLAGS = -std=c11 -O2 -mcx16
-MODEL_THREADS = 2
+MODEL_THREADS = 4
 TIME_LIMIT = 300
 
 RUNS = handle_protocol \
@@ -16,9 +16,10 @@ RUNS = handle_protocol \
        handle_protocol_lane_flush_stop \
        handle_protocol_core_keep \
        bank_pipeline \
-       bank_pipeline_design_credit \
+       bank_pipeline_sit_out \
+       bank_pipeline_sit_out_next \
        bank_pipeline_short_buffer \
-       bank_pipeline_w0_only
+       bank_pipeline_from_w0
 
 .PHONY: all clean
 .DELETE_ON_ERROR:
@@ -62,14 +63,19 @@ $(OUT)/handle_protocol_core_keep.m: handle_protocol.m | $(OUT)
 $(OUT)/bank_pipeline.m: bank_pipeline.m | $(OUT)
 	cp $< $@
 
-$(OUT)/bank_pipeline_design_credit.m: bank_pipeline.m | $(OUT)
-	$(call set_constants,CREDITS=4 BUFFER_DEPTH=2 WRITTEN_HANDLES=1)
+# The counterexample runs leave out the drain check, so that their traces show
+# every edge up to the error, and the short ones keep the port numbers.
+$(OUT)/bank_pipeline_sit_out.m: bank_pipeline.m | $(OUT)
+	$(call set_constants,CHECK_SIT_OUT_NOMINEE=true CHECK_DRAIN=false REDUCE=false)
+
+$(OUT)/bank_pipeline_sit_out_next.m: bank_pipeline.m | $(OUT)
+	$(call set_constants,CHECK_SIT_OUT_NOMINEE=true SIT_OUT_FROM_NEXT_BLOCKED=true)
 
 $(OUT)/bank_pipeline_short_buffer.m: bank_pipeline.m | $(OUT)
-	$(call set_constants,CREDITS=4 BUFFER_DEPTH=1 WRITTEN_HANDLES=1)
+	$(call set_constants,BUFFER_DEPTH=2 CHECK_DRAIN=false)
 
-$(OUT)/bank_pipeline_w0_only.m: bank_pipeline.m | $(OUT)
-	$(call set_constants,BLOCK_FROM_W0_ONLY=true)
+$(OUT)/bank_pipeline_from_w0.m: bank_pipeline.m | $(OUT)
+	$(call set_constants,COMPARE_FROM_W0=true CHECK_DRAIN=false REDUCE=false)
 
 # Verifiers
 $(OUT)/%.c: $(OUT)/%.m
@@ -90,9 +96,10 @@ EXPECT_handle_protocol_lane_flush = invariant "credit count matches the notices 
 EXPECT_handle_protocol_lane_flush_stop = liveness property "every credit comes back" violated
 EXPECT_handle_protocol_core_keep = read did not return the last write
 EXPECT_bank_pipeline = $(PASS)
-EXPECT_bank_pipeline_design_credit = $(PASS)
+EXPECT_bank_pipeline_sit_out = a sit-out left its port without a nominee
+EXPECT_bank_pipeline_sit_out_next = $(PASS)
 EXPECT_bank_pipeline_short_buffer = return buffer overflow
-EXPECT_bank_pipeline_w0_only = read missed a write that reached w0 before its grant
+EXPECT_bank_pipeline_from_w0 = read missed a write that reached w0 before its grant
 
 $(OUT)/%.result: $(OUT)/%.log
 	@status=$$(cat $(OUT)/$*.status); \

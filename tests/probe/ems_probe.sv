@@ -462,6 +462,8 @@ module ems_probe;
   longint wait_histogram [PORTS][WAIT_BINS];
   int     wait_max [PORTS];
   int     waits_over_limit;
+  longint sit_outs;
+  longint sit_outs_without_nominee;
   longint grants [PORTS];
   longint latency_clear [LATENCY_BINS];
   longint latency_bank [LATENCY_BINS];
@@ -562,6 +564,12 @@ module ems_probe;
         wait_histogram[k][wait_of[k][tag] < WAIT_BINS ? wait_of[k][tag] : WAIT_BINS - 1]++;
         if (wait_of[k][tag] > wait_max[k]) wait_max[k] = wait_of[k][tag];
       end
+    end
+
+    // Sit-outs, and those after which the port nominates nothing
+    if (measuring && |tap_queue_passed[k]) begin
+      sit_outs++;
+      if (tap_queue_nominee[k] == 4'd0) sit_outs_without_nominee++;
     end
 
     // Wait limit
@@ -907,6 +915,8 @@ module ems_probe;
     end
     figure("wait_max", $sformatf("%0d", worst));
     figure("waits_over_limit", $sformatf("%0d", waits_over_limit));
+    figure("sit_outs", $sformatf("%0d", sit_outs));
+    figure("sit_outs_without_nominee", $sformatf("%0d", sit_outs_without_nominee));
     for (int limit = 4; limit <= 16; limit += 4) begin
       at_least = 0;
       count = 0;
@@ -1056,6 +1066,8 @@ module ems_probe;
     random_ready = test_name == "backpressure";
     hot_bank = test_name == "hot_bank";
     waits_over_limit = 0;
+    sit_outs = 0;
+    sit_outs_without_nominee = 0;
     hot_written = 0;
     hot_due = 0;
     reset_handles();

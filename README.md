@@ -78,8 +78,10 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes,
   the review table with both plan reviews and the reviews of later
   architecture changes, and the Murphi models of the handle protocol and the
-  bank pipeline (`make model`), each with its expected counterexample on the
-  earlier rules.
+  bank pipeline (`make model`, 8 minutes), each with its expected
+  counterexample on the earlier rules. The bank pipeline model follows the
+  allocator as built: need classes, the registered nomination, five credits,
+  the three-entry return buffer, the sit-out and the hold for the oldest entry.
 - RTL of both levels at full size, and a bench of twelve runs written from the
   specification, all passing, with coverage and mutants in CI at both levels:
   `ems` 100% of lines and 99.4% of branches, 26 of 30 mutants caught (19 of 20
@@ -184,11 +186,13 @@ Open:
 - `ems` is 2.5 times its cell estimate and over the ceiling in its limits file
   (the synthesis size check allows 1.5 times the ceiling); `ems_port` is about
   half its estimate even at `CONTEXT_DEPTH` 14.
-- The Murphi bank pipeline model still checks four credits, a two-entry buffer
-  and oldest-only nomination in the allocation cycle, not the need-class
-  allocation or the registered nomination.
 - Review finding B8: a critical port's sit-out reads blocked bits a cycle old,
-  so a port can be left without a nominee for a cycle.
+  so a port can be left without a nominee for a cycle. The bank pipeline model
+  shows it, and the probe counts 291 such sit-outs in 1,483 over random seeds
+  1 to 45. Reading the next cycle's blocked bits passes the model at one bank,
+  and in a trial copy of the RTL leaves 2 in 1,669, where the sit-out meets the
+  hold for the oldest entry (found in the model by hand with two banks and
+  three queue entries).
 - Mutant survivors at `ems`: two changes to the sit-out and hold rules that only
   reorder grants, a write-pointer synchronizer's reset that a reset of the
   specified length hides, a context buffer flag's reset, and a skid-buffer
