@@ -390,9 +390,9 @@ push, and a queue without the handle compare.
        enters the queue, and the list of ways in which the RTL differs from
        the model leaves out the later first nomination.
      - minor
-     - Model checking document corrected. The model was not run with the
-       later nomination.
-     - Bank pipeline model, not run again
+     - Model checking document corrected. The model now follows the allocator
+       as built, with the later nomination.
+     - Bank pipeline model, ``bank_pipeline`` run
    * - B6
      - *Rugao-EMS plan*, Read pipeline, gives the 105 ps miss as run
        ``ems_place_06``, but it was measured in ``ems_place_08``. Its table
@@ -420,11 +420,15 @@ push, and a queue without the handle compare.
        queue this happened in about one sit-out in eight. The check predates
        the nominee register, which kept it.
      - minor
-     - Open. Reading the next cycle's blocked bits removes every such
-       sit-out but moves the lost slots to other seeds (4 of 300 against 7),
-       so the RTL stays frozen and the throughput miss stays listed.
-     - Probe seeds 1 to 300 and six long runs on both versions,
-       ``ems_probe_01``
+     - Open. Reading the next cycle's blocked bits removes all but 2 of
+       1,669 such sit-outs over random seeds 1 to 45, but moves the lost slots
+       to other seeds (4 of 300 against 7), so the RTL stays frozen and the
+       throughput miss stays listed.
+     - Bank pipeline model, ``bank_pipeline_sit_out`` (the case) and
+       ``bank_pipeline_sit_out_next`` (the check on the next cycle's blocked
+       bits, one bank). Probe figures ``sit_outs`` and
+       ``sit_outs_without_nominee``, reported and not failed. Probe seeds 1 to
+       300 and six long runs on both versions, ``ems_probe_01``.
 
 Review of the taller outline and its clocking
 ---------------------------------------------

@@ -12,9 +12,12 @@ already gives, in place of the registered ones::
 
     assign sit_out = nominee & ~entry_sat_out & {4{critical & |(entry_valid & ~hazard[3:0] & ~nominee)}};
 
-It removes every B8 event. On seed 14, for example, the frozen queue makes 46
-sit-outs over all ports and 10 of them leave the port with no nominee, while the
-fixed queue makes 56 and none leaves a port empty. It does not close the target.
+It removes nearly every B8 event. On seed 14, for example, the frozen queue
+makes 46 sit-outs over all ports and 10 of them leave the port with no nominee,
+while the fixed queue makes 56 and none leaves a port empty. Over seeds 1 to 45
+the probe's later count finds 2 of 1,669 sit-outs still leaving the port empty
+with the fix, where the sit-out meets the hold for the oldest entry, against 291
+of 1,483 without it. It does not close the target.
 The probe bench ran random seeds 1 to 300 (4,000 vectors each) and six long runs
 of 100,000 vectors on both versions.
 

@@ -80,8 +80,10 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes,
   the review table with both plan reviews and the reviews of later
   architecture changes, and the Murphi models of the handle protocol and the
-  bank pipeline (`make model`), each with its expected counterexample on the
-  earlier rules.
+  bank pipeline (`make model`, 8 minutes), each with its expected
+  counterexample on the earlier rules. The bank pipeline model follows the
+  allocator as built: need classes, the registered nomination, five credits,
+  the three-entry return buffer, the sit-out and the hold for the oldest entry.
 - RTL of both levels at full size, and a bench of twelve runs written from the
   specification, all passing, with coverage and mutants in CI at both levels:
   `ems` 100% of lines and 99.4% of branches, 26 of 30 mutants caught (19 of 20
@@ -118,8 +120,9 @@ Closed:
 - The project's own checks in CI: the floorplan and scan check of the placed
   partition, the four-state simulation (`make fourstate`) and the scan shift
   simulation of the partition's chains (`make scan-shift`), each with a bad
-  input that it must reject. Outside CI: the scan shift simulation of the top's
-  40 chains (15 minutes), flat timing (`make flat-timing`), the bump sites for
+  input that it must reject. Outside CI: the four-state simulation of both
+  levels' synthesized netlists (`make fourstate-netlist`, a minute after
+  synthesis), the scan shift simulation of the top's 40 chains (15 minutes), flat timing (`make flat-timing`), the bump sites for
   the top's drop analysis (`make ems-bumps`) and the sum of the two levels'
   drops (`make ir-sum`).
 
@@ -187,12 +190,14 @@ Open:
   review finding B8, moved the losses to four other seeds and was not adopted
   (`ems_probe_01`). `make probe` runs seeds 15 and 26 and fails on seed 26, and
   the miss stands in `signoff/pending`.
-- The Murphi bank pipeline model still checks four credits, a two-entry buffer
-  and oldest-only nomination in the allocation cycle, not the need-class
-  allocation or the registered nomination.
 - Review finding B8: a critical port's sit-out reads blocked bits a cycle old,
-  so a port can be left without a nominee for a cycle. The fix is known and
-  does not raise throughput (`ems_probe_01`), so the RTL keeps the old check.
+  so a port can be left without a nominee for a cycle. The bank pipeline model
+  shows it, and the probe counts 291 such sit-outs in 1,483 over random seeds
+  1 to 45. Reading the next cycle's blocked bits passes the model at one bank
+  and leaves 2 in 1,669 in the probe, where the sit-out meets the hold for the
+  oldest entry (found in the model by hand with two banks and three queue
+  entries). It does not raise throughput (`ems_probe_01`), so the RTL keeps
+  the old check.
 - Mutants: 27 of 30 caught at `ems` and 29 of 30 at `ems_port`. Five of the
   six survivors change nothing at the ports (two resets that the reset
   synchronizer covers, a reset that a clock edge covers, a skid index bit that
@@ -221,6 +226,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur`
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make probe` | The probe bench: request-to-grant waits, read latency, lost return slots |
 | `make fourstate` | Four-state simulation of the top's RTL after reset |
+| `make fourstate-netlist` | The same on both levels' synthesized netlists with the kit's cell models (outside CI) |
 | `make scan-shift` | Scan shift simulation of a placed level's chains (`SCAN_LEVEL`, `SCAN_ODB`) |
 | `make handoff` | The hand-off views of both levels from their final databases: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and the pin order, in `build/handoff/` (see the integration notes) |
 | `make flat-timing` | Both levels timed flat at SS and FF from the hand-off netlists, SPEF and SDC: insertion, skew, port-register spread, the capture items of all eight lanes, worst slack per clock. Until the top is routed, `make handoff-timing ems_HANDOFF_FROM=STEM` takes its netlist and estimated SPEF from `STEM.v` and `STEM.spef`, with `FLAT_TOP_ESTIMATED=1` here |
