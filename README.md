@@ -118,11 +118,11 @@ Closed:
   it now reads the drops of a pending miss and still fails on a drop that was
   not measured.
 - The project's own checks in CI: the floorplan and scan check of the placed
-  partition, the four-state simulation (`make fourstate`) and the scan shift
-  simulation of the partition's chains (`make scan-shift`), each with a bad
-  input that it must reject. Outside CI: the four-state simulation of both
-  levels' synthesized netlists (`make fourstate-netlist`, a minute after
-  synthesis), the scan shift simulation of the top's 40 chains (15 minutes), flat timing (`make flat-timing`), the bump sites for
+  partition, the four-state simulation of the RTL (`make fourstate`) and of
+  both levels' synthesized netlists (`make fourstate-netlist`, a minute after
+  synthesis), and the scan shift simulation of the partition's chains
+  (`make scan-shift`), each with a bad input that it must reject. Outside CI:
+  the scan shift simulation of the top's 40 chains (15 minutes), flat timing (`make flat-timing`), the bump sites for
   the top's drop analysis (`make ems-bumps`) and the sum of the two levels'
   drops (`make ir-sum`).
 
@@ -205,9 +205,11 @@ Open:
   one, a changed age bit of the request queue, only moves one younger read a
   cycle ahead and has no test yet. Each stands in `signoff/pending` with its
   reason.
-- The four-state simulation runs the RTL, whose `if` takes an unknown condition
-  as false, so it catches a missing reset only where the unknown reaches a
-  control output; a skipped ring or lane reset passes it.
+- The four-state simulation of the RTL takes an unknown `if` condition as
+  false, so a skipped ring reset passes it; the netlist run rejects it. A
+  skipped lane reset is no bad input for either, because the lane reset gates
+  only the capture valid bits and the lane FIFO's core side is reset from
+  `core_rst_n`. The cell models' timing checks do not run in Icarus.
 
 ## Building and testing
 
@@ -219,14 +221,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur`
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants at both levels, the four-state simulation, `ems_port` through global placement with its floorplan check and scan shift simulation, and the early sign-off of both levels |
+| `make ci` | The test command: lock, design, bench, coverage and mutants at both levels, the four-state simulation of the RTL and of both netlists, `ems_port` through global placement with its floorplan check and scan shift simulation, and the early sign-off of both levels |
 | `make signoff` | Both levels to their last stage, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make` | Both levels through global placement. The top reads the partition's views from its routed database, which takes the partition through its clock trees and routing first; `EMS_PORT_VIEW_STAGE=place` takes them from its placement instead |
 | `make model` | The Murphi models of the handle protocol and the bank pipeline (outside CI) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make probe` | The probe bench: request-to-grant waits, read latency, lost return slots |
 | `make fourstate` | Four-state simulation of the top's RTL after reset |
-| `make fourstate-netlist` | The same on both levels' synthesized netlists with the kit's cell models (outside CI) |
+| `make fourstate-netlist` | The same on both levels' synthesized netlists with the kit's cell models |
 | `make scan-shift` | Scan shift simulation of a placed level's chains (`SCAN_LEVEL`, `SCAN_ODB`) |
 | `make handoff` | The hand-off views of both levels from their final databases: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and the pin order, in `build/handoff/` (see the integration notes) |
 | `make flat-timing` | Both levels timed flat at SS and FF from the hand-off netlists, SPEF and SDC: insertion, skew, port-register spread, the capture items of all eight lanes, worst slack per clock. Until the top is routed, `make handoff-timing ems_HANDOFF_FROM=STEM` takes its netlist and estimated SPEF from `STEM.v` and `STEM.spef`, with `FLAT_TOP_ESTIMATED=1` here |
