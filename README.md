@@ -27,10 +27,10 @@ every figure that involves it is an estimate.
 | `core_clk` at SS, `ems_port` | slack >= 0 | +6.0 ps, routed and extracted, signed off | `ems_port_signoff_01`, d5210bf |
 | Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_signoff_01`, d5210bf |
 | `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst, hold +9.8 ps with ideal core clock | `ems_place_12`, e095619 |
-| `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +12.0 ps SS, hold +23.7 ps SS and +3.5 ps FF (placement parasitics, padded cells, delayed ring tree) | `ems_route_07`, 4ce8d02 |
+| `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +3.6 ps SS, hold +14.9 ps SS and +3.8 ps FF (placement parasitics, padded cells, delayed ring tree, denser grid) | `ems_route_08`, 24faff1 |
 | Detailed routing of `ems` | no violation | **14,185** after two passes from the clean checkout (13,790 in route 06, 23,074 without the density cap) | `ems_signoff_02`, bce38cc; `ems_route_06`, ce14243; `ems_route_05`, 8656083 |
 | `core_clk` at SS and FF, `ems` routed and extracted (unclean route) | slack >= 0 | sign-off: **setup -97.5 ps at SS** (230 endpoints), **hold -7.5 ps at FF** (29), **shift hold -241.2 ps at SS** (969), shift output hold -182.1 ps, shift removal -63.7 ps | `ems_signoff_02`, bce38cc |
-| Global routing of `ems` | no overflow | **1** (one M6 square at bank 9), left to the detailed router; setup repair on global-route parasitics reached -10.5 ps at SS, but after hold repair, legalization and the incremental global route the stage ends at **setup -283.7 ps at SS**, -36.6 ps at FF, hold +24.9 ps at SS and -0.2 ps at FF (cause not yet found) | `ems_route_07`, 4ce8d02 |
+| Global routing of `ems` | no overflow | **0**; repair on global-route parasitics reached setup +10.0 ps and hold +10.0 ps, and the stage ends at **setup -33.8 ps at SS** (a partition chain output to `scan_out[29]` across the die) and **hold -3.0 ps at FF** after legalization and the incremental route (route 07's -283.7 ps did not recur) | `ems_route_08`, d530c8f |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003**, and 7 of seeds 1 to 300 lose one slot (a listed miss) | bench `random_handles` and probe, 724f9b4; `ems_probe_01` |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
@@ -39,7 +39,7 @@ every figure that involves it is an estimate.
 | `rx_clk` insertion | <= 350 ps | 202.0 ps at SS (`ems_port`, extracted) | `ems_port_signoff_01`, d5210bf |
 | `core_clk` insertion, across both levels | <= 595 ps | flat, routed top: 481.0 ps at SS (mean 438.9), 323.2 ps at FF | `ems_signoff_02` (flat timing), bce38cc |
 | `core_clk` skew across levels | <= 100 ps | flat, routed top: 81.5 ps at SS, 57.0 ps at FF | `ems_signoff_02` (flat timing), bce38cc |
-| Port registers from the mean | <= 35 ps (flat) | flat, routed top: **-38.8 ps at SS** (`write_path[2]` context), -19.2 ps at FF; route 07 tree +29.0 ps SS, +31.7 ps FF (placement parasitics); `ems_port` alone 9.7 and 12.9 ps | `ems_signoff_02` (flat timing), `ems_route_07`, `ems_port_signoff_01` |
+| Port registers from the mean | <= 35 ps (flat) | flat, routed top: **-38.8 ps at SS** (`write_path[2]` context), -19.2 ps at FF; route 08 tree 23.9 ps SS, 23.7 ps FF (placement parasitics), 27.9 and 24.6 ps at the end of its global-route stage; `ems_port` alone 9.7 and 12.9 ps | `ems_signoff_02` (flat timing), `ems_route_08`, `ems_port_signoff_01` |
 | SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 1.9% routed | `ems_port_signoff_01`, `ems_route_06` |
 | Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); top at the 260 bump sites, old grid: **5.60% VDD, 3.27% VSS**, so the sum is **5.70%**; new grid, own analysis on route 05 (not a sign-off figure): 0.91% VDD, 1.02% VSS | `ems_port_signoff_01`, `ems_signoff_02`, `ems_ir_01` |
 | Cells, `ems` | estimate 19,000, ceiling 38,000 (size check 1.5 x 38,000) | 48,084 at synthesis, within the size check; 57,827 placed, 67,969 after the tree | `ems_place_12`, `ems_cts_02` tree 06 |
@@ -65,14 +65,16 @@ SIGNOFF OPEN (not signed off) with 21 checks passed, and every miss stands in
 density cap in `ems_route_05`), most of them in the gap between the two bank
 rows. The design as a whole is not signed off.
 
-Four changes for the next route are committed but not yet routed: padded
-cells with the crossbar cap extended over the bank-row gap, a delayed ring
-tree for shift-mode hold (both through global route in `ems_route_07`, commit
-4ce8d02), a denser power grid that the drop analysis of `ems_ir_01` puts
-at 0.91% on VDD and 1.02% on VSS, against 3.57% and 3.11% for the old grid
-(commit 22d8b2c), and a band of port buffers under the partitions, which
-raises the outline by 1.08 um (commit b48e00a, placed and routed on one
-partition column and placed on the top in `ems_band_01`). The figures of this README come from the runs named in
+Route 08 took the padded cells, the crossbar cap over the bank-row gap, the
+delayed ring tree and the denser power grid of commit 22d8b2c through global
+routing with no overflow, and its detailed route runs the router's stock 64
+passes (`ems_route_08`). Placing each port's return buffer and register above
+its partition was judged at global route and not adopted (`ems_route_09`). Two
+changes came after route 08 and have not been through the top's flow: the port
+buffer band under the partitions, which raises the outline by 1.08 um (commit
+b48e00a, placed and routed on one partition column and placed on the top in
+`ems_band_01`), and partition views whose clock-to-output arcs are no longer
+14 ps slow at SS (commit 5488e33). The figures of this README come from the runs named in
 them, at the commits named. The RTL is frozen at commit 724f9b4 (see the plan,
 *RTL freeze and outline*).
 
@@ -86,8 +88,9 @@ Closed:
   the three-entry return buffer, the sit-out and the hold for the oldest entry.
 - RTL of both levels at full size, and a bench of twelve runs written from the
   specification, all passing, with coverage and mutants in CI at both levels:
-  `ems` 100% of lines and 99.4% of branches, 26 of 30 mutants caught (19 of 20
-  in control logic); `ems_port` 100% and 98.5%, 27 of 30 mutants.
+  `ems` 100% of lines and 99.4% of branches, 27 of 30 mutants caught (19 of 20
+  in control logic); `ems_port` 100% and 98.5%, 29 of 30 mutants. The bench's
+  twelve runs take about 21 s.
 - Both levels placed within the placement goal at SS, the top against the
   routed partition's views (`ems_place_11` from `make`; `ems_place_12`, with
   unbuffered lane nets and channels of 11.682 um, from the same scripts in a
@@ -127,20 +130,18 @@ Closed:
   drops (`make ir-sum`).
 
 Open:
-- The top's detailed route. Two passes of the router are all the flow runs
-  for now (`routing.tcl`), and it goes on to GDS with what is left. Without a
-  density cap, 77% of the 23,074 violations sat in the middle of the corridor,
+- The top's detailed route. The flow now runs the router's stock 64 passes
+  (`routing.tcl`) and goes on to GDS with what is left. Earlier runs stopped
+  after two passes. Without a density cap, 77% of the 23,074 violations sat in the middle of the corridor,
   where the crossbar's return logic for all eight ports is packed
   (`ems_route_05`). With that logic capped at 30% of the rows there, the
   violations fell to 13,790 and 14,185 (`ems_route_06`, `ems_signoff_02`),
   now mostly in the gap between the two bank rows, where the mux trees moved,
   and at the cap's east flank. Padded cells and the same cap over the gap
-  (commit 082d7bc) took the busiest M2 squares of the gap from about 100% of
-  their tracks to 80% at global route, but have not been through detailed
-  routing (`ems_route_07`). That global-route stage met setup to -10.5 ps at
-  SS after repair, yet ends at -283.7 ps once hold repair, legalization and
-  the incremental global route have run, on a mux input net behind a buffer
-  with eight loads; why has not been found. The sign-off's drc (M4 spacing and bends, V4
+  (commit 082d7bc) keep the gap's M2 squares at 81% of their tracks at most
+  at global route, with two squares over 75%, while the corridor at the cap's
+  east flank (x 190 um, y 160 to 170 um) reaches 100% on M2 and 92% on M3 and
+  M4 (`ems_route_08`). The sign-off's drc (M4 spacing and bends, V4
   spacing, all in the gap), lvs (501 shorts) and routing checks fail on the
   unclean route (`ems_signoff_02`).
 - The ECO stages copy the database through while the route is unclean: on it
@@ -163,7 +164,7 @@ Open:
   (`ems_signoff_02`). The new grid of commit 22d8b2c (denser M8 and M9, M5
   straps every 3.6 um, a bank halo that no longer drops a rail row) reads
   0.91% and 1.02% in our own analysis of route 05 (`ems_ir_01`), which is no
-  sign-off figure. It has not been placed or routed, and the sign-off drc has
+  sign-off figure. Route 08 placed and globally routed it; the sign-off drc has
   not seen its M8 and M9, which are 64% metal at the wide-metal spacing.
 - Sign-off's electrical check: up to 114 pins over the 320 ps slew limit
   (453.7 ps at SS) and one output over its capacitance limit by 0.9 fF, on
