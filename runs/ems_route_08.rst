@@ -96,3 +96,51 @@ only, no padding, the old grid):
      - 13,790
      - 10,052
      - 19 min
+   * - 2
+     - not run
+     - 8,923
+     -
+   * - 3
+     - not run
+     - 713
+     -
+   * - 4 / 5
+     - not run
+     - 178 / 58
+     -
+   * - 6 to 21
+     - not run
+     - 14 falling to 8
+     -
+   * - 22 to 63
+     - not run
+     - 6
+     - about 25 s a pass
+
+The whole run took 70 minutes, with a peak of 35.7 GB. The count fell by more
+than a decade between passes 2 and 4, once the router's later passes moved
+wires further than the first ones may, so two passes were no verdict on the
+floorplan. The six markers left from pass 22 on are metal spacing on M2
+between obstructions, with no wire among them, in three places on the notch's
+west edge (x 230.78 to 230.80 um, y 239.53, 239.60 and 263.97 um). The notch is
+blocked on every layer from x 230.796 um; what the blockage meets 13 nm west of
+its edge has not been found, and the router cannot move either shape. The
+antenna check found nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, route 08 after 64 passes
+     - Markers
+   * - Metal spacing on M2, x 220 to 240 um, y 220 to 240 um
+     - 4
+   * - Metal spacing on M2, x 220 to 240 um, y 260 to 280 um
+     - 2
+
+.. image:: ../doc/images/ems_route_08_routed.png
+   :alt: route 08 after detailed routing
+
+Not run on route 08: the ECO, fill and final stages, extraction, flat timing
+and sign-off. The routed database reads the partition views of before commit
+5488e33 and the outline without the port buffer band, so the next route, with
+both, is the one to take to sign-off.

@@ -14,6 +14,8 @@ read arbitration, the read crossbar and the register ring node; the partition
 
 ![ems routed, unclean (run ems_signoff_02, make signoff from a clean checkout at bce38cc)](doc/images/ems_final.png)
 
+![ems after the router's 64 passes, 6 markers left (run ems_route_08, d530c8f)](doc/images/ems_route_08_routed.png)
+
 ## Targets and results
 
 Figures come from the runs named, on the commit given. They are at the SS
@@ -28,7 +30,7 @@ every figure that involves it is an estimate.
 | Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_signoff_01`, d5210bf |
 | `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst, hold +9.8 ps with ideal core clock | `ems_place_12`, e095619 |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +3.6 ps SS, hold +14.9 ps SS and +3.8 ps FF (placement parasitics, padded cells, delayed ring tree, denser grid) | `ems_route_08`, 24faff1 |
-| Detailed routing of `ems` | no violation | **14,185** after two passes from the clean checkout (13,790 in route 06, 23,074 without the density cap) | `ems_signoff_02`, bce38cc; `ems_route_06`, ce14243; `ems_route_05`, 8656083 |
+| Detailed routing of `ems` | no violation | **6** after the router's 64 passes (42,311 after pass 0, 713 after pass 3), all M2 spacing between obstructions on the notch's west edge, with no wire among them; 14,185 after two passes from the clean checkout | `ems_route_08`, d530c8f; `ems_signoff_02`, bce38cc |
 | `core_clk` at SS and FF, `ems` routed and extracted (unclean route) | slack >= 0 | sign-off: **setup -97.5 ps at SS** (230 endpoints), **hold -7.5 ps at FF** (29), **shift hold -241.2 ps at SS** (969), shift output hold -182.1 ps, shift removal -63.7 ps | `ems_signoff_02`, bce38cc |
 | Global routing of `ems` | no overflow | **0**; repair on global-route parasitics reached setup +10.0 ps and hold +10.0 ps, and the stage ends at **setup -33.8 ps at SS** (a partition chain output to `scan_out[29]` across the die) and **hold -3.0 ps at FF** after legalization and the incremental route (route 07's -283.7 ps did not recur) | `ems_route_08`, d530c8f |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
@@ -131,7 +133,11 @@ Closed:
 
 Open:
 - The top's detailed route. The flow now runs the router's stock 64 passes
-  (`routing.tcl`) and goes on to GDS with what is left. Earlier runs stopped
+  (`routing.tcl`). On route 08 they took the markers from 42,311 after the
+  first pass to 713 after the fourth and 6 from the 23rd on, all M2 spacing
+  between obstructions at three places on the notch's west edge, whose cause
+  has not been found (`ems_route_08`, 70 minutes on 12 threads). Route 08 has
+  not been through the ECO and final stages or sign-off. Earlier runs stopped
   after two passes. Without a density cap, 77% of the 23,074 violations sat in the middle of the corridor,
   where the crossbar's return logic for all eight ports is packed
   (`ems_route_05`). With that logic capped at 30% of the rows there, the
