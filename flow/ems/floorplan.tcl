@@ -73,6 +73,24 @@ foreach layer [$tech getLayers] {
             [ord::microns_to_dbu $width] [ord::microns_to_dbu $height]
     }
 }
+# The last M3 track before the notch's west edge stands 27 nm from it. A wire there is legal on
+# M3, but a via to M2 on it reaches 13 nm from the notch's M2 obstruction, under M2's spacing:
+# route 08 ended with six such markers that the router could not remove. M3 is kept off every
+# track within one pitch of the edge, so that an M2 landing stays clear of the notch.
+set m3 [$tech findLayer M3]
+set m3_pitch [$m3 getPitchX]
+set notch_x_dbu [ord::microns_to_dbu $notch_x]
+set m3_keep_out $notch_x_dbu
+foreach x [[$block findTrackGrid $m3] getGridX] {
+    if {$x < $notch_x_dbu && $x > $notch_x_dbu - $m3_pitch} {
+        set m3_keep_out [expr {min($m3_keep_out, $x - [$m3 getWidth] / 2)}]
+    }
+}
+if {$m3_keep_out == $notch_x_dbu} {
+    error "no M3 track within one pitch west of the notch at $notch_x um"
+}
+odb::dbObstruction_create $block $m3 $m3_keep_out [ord::microns_to_dbu $notch_y] $notch_x_dbu [ord::microns_to_dbu $height]
+puts [format "notch: M3 kept out from x %.3f um" [expr {$m3_keep_out / 1000.0}]]
 
 # Partitions
 # Origins sit on a 0.576 um grid, a common multiple of the M3 to M7 track pitches,

@@ -119,22 +119,6 @@ foreach corner {SS FF} {
 }
 write_clock_report $reports/groute_clock.txt [top_port_registers]
 
-# Wires of the worst path
-# Route 07 ended this stage at -283.7 ps at SS after repair had reached -10.5 ps, with 540 ps on
-# one net of the worst path. The global route's length of each net on the worst path, by layer,
-# shows whether the incremental route took such a net round a detour. Queries of the timing
-# between the repair and the incremental route stopped OpenROAD with a segmentation fault, so
-# the repair's own figures stand in the log.
-set worst [lindex [find_timing_paths -path_delay max -scenes SS -sort_by_slack] 0]
-set worst_nets {}
-foreach point [get_property $worst points] {
-    foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
-        lappend worst_nets [get_full_name $net]
-    }
-}
-if {[catch {report_wire_length -net [lsort -unique $worst_nets] -global_route -verbose -file $reports/groute_worst_wires.txt} message]} {
-    puts "the worst path's wire lengths were not written: $message"
-}
 write_metrics $reports/groute_metrics.txt
 
 # Antennas
@@ -146,3 +130,25 @@ if {[check_antennas -report_file $reports/groute_antennas.txt]} {
 
 # The repaired, globally routed database is the detailed router's input, and it can be retried from it.
 write_db $build_dir/groute.odb
+
+# Wires of the worst path
+# Route 07 ended this stage at -283.7 ps at SS after repair had reached -10.5 ps, with 540 ps on
+# one net of the worst path. The global route's length of each net on the worst path, by layer,
+# shows whether the incremental route took such a net round a detour. Queries of the timing
+# between the repair and the incremental route stopped OpenROAD with a segmentation fault, so
+# the repair's own figures stand in the log.
+# The report comes after the database is written and cannot stop the stage.
+set wires_done [catch {
+    set worst_nets {}
+    foreach path [find_timing_paths -path_delay max -sort_by_slack] {
+        foreach point [get_property $path points] {
+            foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+                lappend worst_nets [get_full_name $net]
+            }
+        }
+    }
+    report_wire_length -net [lsort -unique $worst_nets] -global_route -verbose -file $reports/groute_worst_wires.txt
+} message]
+if {$wires_done} {
+    puts "the worst path's wire lengths were not written: $message"
+}

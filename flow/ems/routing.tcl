@@ -18,10 +18,10 @@ set route_violations_allowed 1
 # ECO repair
 # On the unclean route the router's ECO pass did not keep to the nets that the shift ECO changed:
 # it took up the whole top again, counted 3.47 million violations at 60% of its first pass and
-# held 43 GB of the machine's 47 when it was stopped (run ems_route_05). Until the route is
-# clean, the ECO stages report timing on extracted parasitics and pass the database through
-# unrepaired, and the misses stand as sign-off reports them.
-set eco_repair 0
+# held 43 GB of the machine's 47 when it was stopped (run ems_route_05). Route 08 ended its 64
+# passes with six markers, all at one cause on the notch's edge that the floorplan now removes,
+# so the ECO stages repair and route the nets they change.
+set eco_repair 1
 
 # Detailed-routing violations in the router's report: each marker is a "violation type" line with
 # its sources and one bounding box. A report that is missing, or whose markers lack a box, stops
