@@ -13,6 +13,17 @@ set reports $build_dir/reports
 file mkdir $reports
 set_thread_count $thread_count
 
+# ECO settings
+# On the unclean route the router's ECO pass did not keep to the nets that the shift ECO changed:
+# it took up the whole top again, counted 3.47 million violations at 60% of its first pass and
+# held 43 GB of the machine's 47 when it was stopped (run ems_route_05). Route 08 ended its 64
+# passes with six markers, all at one cause on the notch's edge that the floorplan now removes,
+# so the ECO stages repair and route the nets they change.
+set eco_repair 1
+
+# The router's last pass on the nets that the repair changes, and on markers near them
+set eco_route_end_iter 15
+
 set mode $::env(ECO_MODE)
 switch $mode {
     shift {

@@ -1,27 +1,17 @@
 # ems detailed routing: the router's passes, what is done with violations left after them, and
 # the violation reports. Read by the route and ECO stages only, so that a change here reruns
-# nothing before them.
+# nothing before them. The ECO's own settings are in its script, so that they rerun no route.
 
 # Passes
-# route_end_iter is the router's last search-and-repair pass (0 is the first), eco_route_end_iter
-# the same for the ECO stages' route of the nets that they change. Two passes were the rule while
-# the corridor and the gap between the bank rows were over-full (runs ems_route_04 to
+# route_end_iter is the router's last search-and-repair pass (0 is the first). Two passes were
+# the rule while the corridor and the gap between the bank rows were over-full (runs ems_route_04 to
 # ems_route_06): they took the top to GDS for sign-off to report on, but said nothing of where
 # the router would end. The router now runs its stock 64 passes, and a report of the remaining
 # markers every eight passes shows whether the count still falls. Violations left at the end
 # are still written out, and the layout goes on to sign-off with them.
 set route_end_iter 63
 set route_report_step 8
-set eco_route_end_iter 0
 set route_violations_allowed 1
-
-# ECO repair
-# On the unclean route the router's ECO pass did not keep to the nets that the shift ECO changed:
-# it took up the whole top again, counted 3.47 million violations at 60% of its first pass and
-# held 43 GB of the machine's 47 when it was stopped (run ems_route_05). Route 08 ended its 64
-# passes with six markers, all at one cause on the notch's edge that the floorplan now removes,
-# so the ECO stages repair and route the nets they change.
-set eco_repair 1
 
 # Detailed-routing violations in the router's report: each marker is a "violation type" line with
 # its sources and one bounding box. A report that is missing, or whose markers lack a box, stops
