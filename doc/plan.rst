@@ -934,7 +934,12 @@ counts, and the goal is 2.0 at most.
        hot port that goes 64 cycles without a release also fails the run.
    * - ``race``
      - Reads racing writes to one handle, and a handle written again after its
-       release with a word that differs in every bit
+       release with a word that differs in every bit. Then, on each port, an
+       oldest read held for its bank (Allocation, rule 5) must be released
+       before a younger read that became eligible in the held cycle. Because
+       the bench cannot see the port's credits, a trial fails as unchecked
+       unless at least two quiet reads are released before the oldest one and
+       one after the younger one.
    * - ``ecc``
      - Single and double errors through ``INJECT``, in data and check bits
    * - ``errors``

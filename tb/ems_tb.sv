@@ -2093,6 +2093,106 @@ module ems_tb;
     if (loaded < 12 * (1 + HOT_PAIRS)) error("hot bank: the hot lanes did not keep their bank loaded, so the wait is unchecked");
   endtask
 
+  // Oldest read held for its bank
+  // Reads A and B of bank 1, C of bank 6 and D of bank 11 fill a port's queue while runs of writes
+  // hold their banks, and twelve reads of the quiet banks 12 to 15 wait behind them. The run on
+  // bank 1 ends first. A, B and the quiet reads are then granted two in every three cycles, faster
+  // than the return channel sends words, so within about ten cycles the port holds three or more
+  // words and is not critical, and C, now the oldest, has been overtaken by more than two younger
+  // grants. The run on bank 11 ends one cycle before the run on bank 6, so D is eligible in the
+  // last cycle in which C waits, and C's bank is free in the next. The port must then nominate
+  // nothing (Allocation, rule 5) and C in the cycle after (rule 1), so C is released before D.
+  // The trials move the end of the bank 6 run over six cycles, while quiet reads still wait.
+  localparam int HELD_QUIET = 12;
+  localparam int HELD_TRIALS = 6;
+  localparam int HELD_FIRST = 50;
+  localparam int HELD_LATER = 14;
+
+  // Writes to bank on consecutive edges, to handles that are never read
+  function automatic void write_run(int bank, longint first_edge, int count);
+    int s;
+    bit [11:0] h;
+    for (int i = 0; i < count; i++) begin
+      h = bank_handle(bank, 248 + i % 8);
+      handle_state[h] = PARKED;
+      s = post_write(bank / 4, h, random_context());
+      wt_edge_ps[bank / 4][s] = core_edge(first_edge + i);
+    end
+  endfunction
+
+  task automatic held_oldest();
+    int first;
+    int bank;
+    int waited;
+    int quiet_before;
+    int quiet_after;
+    longint start;
+    longint released_c;
+    longint released_d;
+    bit [11:0] h;
+    bit [11:0] read_handle [4 + HELD_QUIET];
+    int fewest_before;
+    int fewest_after;
+    fewest_before = HELD_QUIET;
+    fewest_after = HELD_QUIET;
+    for (int k = 0; k < PORTS; k++) begin
+      for (int trial = 0; trial < HELD_TRIALS; trial++) begin
+        // Contexts
+        for (int i = 0; i < 4 + HELD_QUIET; i++) begin
+          case (i)
+            0, 1: bank = 1;
+            2: bank = 6;
+            3: bank = 11;
+            default: bank = 12 + i % 4;
+          endcase
+          h = bank_handle(bank, 160 + i);
+          read_handle[i] = h;
+          handle_state[h] = PARKED;
+          void'(post_write(bank / 4, h, random_context()));
+        end
+        waited = 0;
+        while (!writes_settled()) begin
+          @(negedge core_clk);
+          waited++;
+          if (waited > 200) give_up("held read: the contexts were not written");
+        end
+
+        // Write runs, then the reads
+        start = core_cycle + 3;
+        write_run(1, start, HELD_FIRST);
+        write_run(6, start, HELD_FIRST + HELD_LATER + trial);
+        write_run(11, start, HELD_FIRST + HELD_LATER + trial - 1);
+        core_cycles(4);
+        first = lane_posted[k];
+        for (int i = 0; i < 4 + HELD_QUIET; i++) begin
+          void'(post_notice(k, {draw(14), draw(14)[19:0], read_handle[i]}, 1'b1, 1'b1));
+        end
+        wait_settled(k, 2000);
+
+        released_c = nt_release_cycle[k][first + 2];
+        released_d = nt_release_cycle[k][first + 3];
+        quiet_before = 0;
+        quiet_after = 0;
+        for (int i = 4; i < 4 + HELD_QUIET; i++) begin
+          if (nt_release_cycle[k][first + i] < released_c) quiet_before++;
+          if (nt_release_cycle[k][first + i] > released_d) quiet_after++;
+        end
+        if (quiet_before < fewest_before) fewest_before = quiet_before;
+        if (quiet_after < fewest_after) fewest_after = quiet_after;
+        if (quiet_before < 2 || quiet_after == 0) begin
+          error($sformatf("port %0d: held read trial %0d left %0d quiet reads before C and %0d after D, so the hold is unchecked",
+                          k, trial, quiet_before, quiet_after));
+        end
+        if (released_d < released_c) begin
+          error($sformatf("port %0d: read D (handle %03h) released %0d cycles before the oldest read C (handle %03h), which waited for a bank free in the next cycle",
+                          k, read_handle[3], released_c - released_d, read_handle[2]));
+        end
+      end
+    end
+    $display("held read: %0d trials on each port, at least %0d quiet reads released before C and %0d after D",
+             HELD_TRIALS, fewest_before, fewest_after);
+  endtask
+
   // Handles for placed notices are written by the bench itself, away from the generated traffic.
   task automatic place_handles(int count);
     for (int i = 0; i < count; i++) begin
@@ -2795,6 +2895,7 @@ module ems_tb;
           disable_held_port(5);
         end
         if (test_name == "race") begin
+          held_oldest();
           $display("%0d race writes met their notice on the same rising edge, %0d were placed there", races_on_edge, races_due);
           if (races_on_edge < races_due) error($sformatf("only %0d of %0d race writes met their notice on its edge", races_on_edge, races_due));
           for (int k = 0; k < PORTS; k += 2) begin
