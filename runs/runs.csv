@@ -37,3 +37,4 @@ ems_band_01,ems,place,0.0,0.0,11.7,,,9963.7,59552,b48e00a
 ems_route_09,ems,groute,,,,14,,10599.9,70686,24faff1
 ems_route_08,ems,groute,-33.8,-196.1,-3.0,0,,10633.4,70400,d530c8f
 ems_route_08,ems,route,,,,0,6,10633.4,70400,d530c8f
+ems_port_release_01,ems_port,signoff,0.0,0.0,6.1,0,0,2733.9,,4d5dbc4
