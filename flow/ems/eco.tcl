@@ -77,8 +77,20 @@ foreach corner {SS FF} {
 if {$mode eq "func" && [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $setup_margin} {
     set needed 1
 }
+# Slew and capacitance on the routed nets. A long wire that the incremental global route took
+# round a detour reached 464 ps of slew at a partition pin in route 10, and 73 pins were over the
+# 320 ps limit at the end of the global-route stage.
+set electrical 0
+if {$mode eq "func"} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set electrical [regexp {VIOLATED} [sta::redirect_string_end]]
+    if {$electrical} {
+        set needed 1
+    }
+}
 if {$needed && !$eco_repair} {
-    puts "eco $mode: timing misses its margins, but routing.tcl holds the ECO repair back; the database passes unchanged"
+    puts "eco $mode: timing misses its margins, but the ECO settings hold the repair back; the database passes unchanged"
 }
 if {!$needed || !$eco_repair} {
     if {!$needed} {
@@ -100,6 +112,9 @@ foreach inst [$block getInsts] {
 # Repair. New and resized cells are the only ones that the legaliser may move.
 global_route -start_incremental
 if {$mode eq "func"} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 } else {
     repair_timing -hold -hold_margin $hold_margin
