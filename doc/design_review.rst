@@ -13,22 +13,25 @@ Murphi models (the handle protocol model and the bank pipeline model, described
 in *Rugao-EMS model checking*), or a flow run recorded under ``runs/``. A check
 that is not built yet is marked so.
 
-At commit b538ecc every testbench run and both models named below pass, and the
-flow runs named below meet their targets, with one miss: R11's flat timing
-script is not built, because the top has no clock tree yet.
+The State column was read at commit 4301a46, where the bench's twelve runs and
+both models pass. Findings that rest on the top's timing or layout stand as the
+top's sign-off leaves them. The top is not signed off (run ``ems_signoff_02``),
+so each of those findings stays open with the row of ``signoff/pending`` that
+holds it.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 9 28 18
+   :widths: 5 34 8 24 15 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1
      - A port's lane and its return channel both run at one word every two
        cycles. With grants paced to the channel, each slot that a nominee loses
@@ -42,6 +45,7 @@ First review
        S4 and later runs set five return credits per port.
      - ``workload`` (``cycles_per_vector``), bank pipeline model (return
        credit)
+     - closed
    * - R2
      - With the bank taken from ``h[9:8]``, a pipe that hands out handles in
        order writes 256 of them in a row into one bank. Writes win at the bank,
@@ -53,6 +57,7 @@ First review
        pattern under which throughput holds.
      - ``workload`` (in-order handles on all four write ports),
        ``random_handles``
+     - closed
    * - R3
      - The kit's model of ``fakeram_256x128`` ORs a write into the stored word. A
        handle written again after its release then reads back the OR of old and
@@ -62,6 +67,7 @@ First review
      - The project's overwriting model of the macro is used in every
        simulation.
      - ``race`` (rewrite after release with a word that differs in every bit)
+     - closed
    * - R4
      - A lane reset flushed the FIFO. With the FIFO full and the traffic
        manager at its limit of 16, the flushed notices were never released, so
@@ -74,6 +80,7 @@ First review
        breaks the credit rule and is counted with a sticky bit.
      - ``lane_reset`` (FIFO full, 16 releases, then a 17th notice), ``errors``
        (framing release), handle protocol model (credit count)
+     - closed
    * - R5
      - The write ports have no ready. When ``core_rst_n`` rises, the
        synchronized reset stays asserted for two or three more cycles, and a
@@ -85,6 +92,7 @@ First review
        it. No ready was added, because the specification fixes the interfaces.
      - ``core_reset``, ``lane_reset``, ``ring_reset``, each with an access at
        exactly that fourth edge
+     - closed
    * - R6
      - Configuration lived in the ring domain. A ring reset cleared it, and the
        handshake then copied the defaults into ``core_clk`` under running
@@ -96,6 +104,7 @@ First review
        used.
      - ``ring_reset`` (traffic running, then header vectors and a register
        read checked), ``core_reset`` (no injected error on later writes)
+     - closed
    * - R7
      - An entry lives 11 to 12 cycles without contention, so six entries are
        busy at full rate. A depth of 12 absorbs about 12 cycles of contention,
@@ -108,6 +117,7 @@ First review
        outline follows the cell area.
      - ``workload`` (longest request-to-grant wait, ``cycles_per_vector`` at
        the chosen depth)
+     - closed
    * - R8
      - The allocation rules named the wrong stages. A read granted while a
        write to its bank sat in w1 met that write at the command register, and
@@ -118,6 +128,7 @@ First review
        handle with a write in w0 or w1. The one-cycle bank output register and
        the return buffers make the second check unnecessary.
      - Bank pipeline model, ``race``
+     - closed
    * - R9
      - A partition of 32 x 126 um at 58% holds 2,339 um\ :sup:`2` of cells. The
        named flops alone take 1,426 um\ :sup:`2`, which leaves 0.057 um\
@@ -129,6 +140,7 @@ First review
      - Synthesis and placement of ``ems_port`` at 58% (run
        ``ems_port_place_05``: 59.6% placed, +90.6 ps), and its sign-off
        (``ems_port_signoff_01``: 65.8% routed, SIGNOFF PASS)
+     - closed (``ems_port_signoff_01``)
    * - R10
      - With the command registers out in the bank channels and the hazard
        compare in the allocation cycle, the allocation path is about 1,013 ps in
@@ -140,6 +152,8 @@ First review
      - Placement of ``ems``, timed at SS with scan, clock gates, OCV and
        uncertainty (run ``ems_place_09``: +0.9 ps inside the top, -6.2 ps at
        its worst output, within the placement goal of -42 ps)
+     - open: placed timing meets the goal, the routed top does not (pending
+       ``ems:slack``)
    * - R11
      - Each level holds its port registers within 41.7 ps of that level's mean clock
        arrival. If the top's write-port registers were clocked 90 ps ahead of
@@ -154,6 +168,8 @@ First review
        corners), not built yet: a miss until the top has its clock tree. The
        partition alone holds its port registers within 9.7 ps at SS and
        12.9 ps at FF (``ems_port_signoff_01``).
+     - open: port registers 38.8 ps from the flat mean at SS on the routed top
+       (pending ``flat_timing``)
 
 Second review
 -------------
@@ -164,13 +180,14 @@ assertion and run on the design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 9 28 18
+   :widths: 5 34 8 24 15 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - S1
      - In cycle g-1 a read of handle h waits unblocked, and a write of h is on
        the input pins. In g the write is in w0, but the blocked bit used in g
@@ -187,6 +204,7 @@ assertion and run on the design.
        registered bit.
      - Bank pipeline model, whose switch with the bit taken from w0 alone
        finds this case; grant assertions in ``ems_allocator``; ``race``
+     - closed
    * - S2
      - A notice with both beats valid sits in the capture flops when
        ``rx_rst_nK`` falls. The reset clears capture and framing and keeps the
@@ -201,6 +219,7 @@ assertion and run on the design.
        (*Rugao-EMS interface*, Resets).
      - ``lane_reset`` (a notice in each capture stage, each released exactly
        once), handle protocol model (switch with the earlier flush)
+     - closed
    * - S3
      - The lane reset asserted through an asynchronous synchronizer, at any
        phase of ``rx_clk``, into framing logic whose FIFO write pointer it
@@ -215,6 +234,7 @@ assertion and run on the design.
        paths to the push and pointer logic are timed.
      - Placed timing of ``ems_port`` (the paths from the lane reset
        synchronizer are timed in ``rx_clk``); ``lane_reset``
+     - closed (``ems_port_signoff_01``)
    * - S4
      - A credit taken at allocation returns when its word enters the return
        register and can be used again a cycle later, so two credits per four
@@ -231,6 +251,8 @@ assertion and run on the design.
        ``ems_allocation_01``).
      - ``workload``, ``random_handles`` (2.0000), probe bench (lost return
        slots), bank pipeline model (return credit, checked at four credits)
+     - open: probe seed 26 still loses a slot, as in B1 (pending
+       ``probe_random_throughput``)
    * - S5
      - The ring master sends a read to this node and, in the next slots, a
        write to a packer map. The node, still busy with the read, has no
@@ -243,6 +265,7 @@ assertion and run on the design.
        returns an acknowledgement frame (*Rugao-EMS interface*, Register
        ring).
      - ``ring`` (back-to-back requests), ``ring_reset``
+     - closed
 
 Review of the allocation change
 -------------------------------
@@ -253,13 +276,14 @@ a small cycle model of the stated rules.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 9 28 18
+   :widths: 5 34 8 24 15 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - A1
      - Ports 0 and 2 read only bank 5 at full rate, one nominating in even
        cycles and one in odd cycles, and both stay critical. Port 1 has one
@@ -271,6 +295,7 @@ a small cycle model of the stated rules.
        request sits out at most once, which restores the round-robin bound
        within its class.
      - Probe bench, hot-bank run
+     - closed
    * - A2
      - The depth section still took two words of backlog and the estimated
        wait of 8 cycles. With the measured waits its own formula asks for 18 to
@@ -280,6 +305,7 @@ a small cycle model of the stated rules.
        the measured waits. The partition outline is taken from the placed cell
        area.
      - ``ems_allocation_01``, probe bench
+     - closed
    * - A3
      - The class masks add about four gate levels in series before each
        bank's round-robin, as much as the compare that had to leave the
@@ -288,12 +314,15 @@ a small cycle model of the stated rules.
      - The classes come from credit flops, and the allocation cycle is judged
        by placed timing of ``ems`` at SS.
      - Placement of ``ems``
+     - open: placed timing meets the goal, the routed top does not (pending
+       ``ems:slack``)
    * - A4
      - "Critical with three free credits", read literally, leaves a starved port
        with four or five free credits in the lowest class.
      - minor
      - The rule says "three or more", which is what the design does.
      - Plan text
+     - closed
    * - A5
      - A read with no bank contention but three words of its own port in the
        return buffer reaches its second beat at edge 12, past the 8-cycle
@@ -302,6 +331,7 @@ a small cycle model of the stated rules.
      - The plan states the condition under which the bound holds, and the
        probe measures that case.
      - Probe bench, isolated reads
+     - closed
    * - A6
      - In the fallback with a two-word queue at each bank and port credits
        only, one bank granted to four ports in four consecutive cycles
@@ -310,6 +340,7 @@ a small cycle model of the stated rules.
      - The fallback also limits each bank to one read every two cycles or
        gives each bank credits of its own. The fallback is not built.
      - Not built
+     - not adopted: the fallback was dropped (``ems_groute_02``)
 
 Review of the nominee register
 ------------------------------
@@ -331,13 +362,14 @@ push, and a queue without the handle compare.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 9 28 18
+   :widths: 5 34 8 24 15 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - B1
      - Random handles at full load, probe seed 26, ``CONTEXT_DEPTH`` 14. Port 3
        loses one return slot to round-robin and reads 2.0003 cycles per vector
@@ -353,6 +385,7 @@ push, and a queue without the handle compare.
      - Probe bench, ``random`` with seeds 15 and 26, which are not in the
        probe's list of runs until this review. The bench runs
        ``random_handles`` with seed 1 only.
+     - open: seed 26 reads 2.0003 (pending ``probe_random_throughput``)
    * - B2
      - *Rugao-EMS plan*, Read latency, still places the crossbar at edge 5.
        The pipeline table now has the bank output register at edge 5 and the
@@ -362,6 +395,7 @@ push, and a queue without the handle compare.
      - minor
      - Plan and README corrected.
      - Plan text, probe ``isolated``
+     - closed
    * - B3
      - *Rugao-EMS plan*, Context buffer depth, says that the measured lifetime
        of about 13 cycles makes the estimate low. The estimate is now 13, and
@@ -374,6 +408,7 @@ push, and a queue without the handle compare.
      - Plan corrected; the probe sweep at depth 14 with the nominee register
        (seeds 1 to 45) is the measured figure.
      - Probe bench at depth 13, not run again
+     - closed in the plan, depth 13 not probed again
    * - B4
      - *Rugao-EMS plan*, Allocation, says that a request entering the queue in
        g-1 gets its blocked bit from the compare made as it enters. Such a
@@ -383,6 +418,7 @@ push, and a queue without the handle compare.
      - minor
      - Plan corrected.
      - Grant assertions in ``ems_allocator``, ``race``
+     - closed
    * - B5
      - *Rugao-EMS model checking*, Bank pipeline model, ties the model to the
        plan's edges 1 to 7, which the plan now numbers 1 to 8 with the command
@@ -393,6 +429,7 @@ push, and a queue without the handle compare.
      - Model checking document corrected. The model now follows the allocator
        as built, with the later nomination.
      - Bank pipeline model, ``bank_pipeline`` run
+     - closed
    * - B6
      - *Rugao-EMS plan*, Read pipeline, gives the 105 ps miss as run
        ``ems_place_06``, but it was measured in ``ems_place_08``. Its table
@@ -402,6 +439,7 @@ push, and a queue without the handle compare.
      - minor
      - Plan corrected.
      - ``ems_place_08``, ``ems_place_09``
+     - closed
    * - B7
      - In ``ems_request_queue`` the registers ``entry_passed`` and
        ``entry_busy_next`` are loaded but never read, since the next
@@ -411,6 +449,7 @@ push, and a queue without the handle compare.
      - Both registers removed; the probe keeps its own copies for its cause
        counts.
      - Verilator lint with ``-Wall`` (``UNUSEDSIGNAL``), not in CI
+     - closed in the RTL, lint not recorded
    * - B8
      - A critical port's nominee loses in g-1 while its other request is still
        eligible, and in g-1 a write to that request's handle enters wi. The
@@ -429,6 +468,7 @@ push, and a queue without the handle compare.
        bits, one bank). Probe figures ``sit_outs`` and
        ``sit_outs_without_nominee``, reported and not failed. Probe seeds 1 to
        300 and six long runs on both versions, ``ems_probe_01``.
+     - not adopted (``ems_probe_01``)
 
 Review of the taller outline and its clocking
 ---------------------------------------------
@@ -471,13 +511,14 @@ tracks left by the power straps. The route stage's first run will decide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 9 28 18
+   :widths: 5 34 8 24 15 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - C1
      - The clock tree stage of ``make`` on ``ems_place_11`` gives a top
        insertion of 600.2 ps at SS against the specification's 595 ps, and a
@@ -498,6 +539,8 @@ tracks left by the power straps. The route stage's first run will decide.
        port-register spread stay open in ``signoff/pending``.
      - The clock tree stage's report on ``ems_place_11``, not yet recorded
        under ``runs/``. ``make flat-timing`` has not been run on it.
+     - open: port registers 38.8 ps from the flat mean at SS on the routed top
+       (pending ``flat_timing``, ``ems_cts``)
    * - C2
      - The partition origins are snapped to the 0.576 um grid after the
        channel is set to its limit of 12 um, so the channels after
@@ -512,6 +555,7 @@ tracks left by the power straps. The route stage's first run will decide.
        and the floorplan now steps the partitions by a whole number of grid
        steps, which gives seven channels of 11.682 um (``ems_place_12``).
      - Floorplan check, ``channels``
+     - closed (floorplan check, ``ems_signoff_02``)
    * - C3
      - The bump model takes only the 50 x 50 um cells that lie wholly in the
        L, on a 7 x 7 grid centred on the bounding box. That gives 37 sites of
@@ -532,6 +576,7 @@ tracks left by the power straps. The route stage's first run will decide.
        the integration notes state the grid.
      - ``make ems-bumps`` keeps the committed list equal to the grid's. The
        top's ``ir`` check has not been run.
+     - open: the top's drop reads 5.60% on VDD (pending ``ems:ir``, ``ir_sum``)
    * - C4
      - *Rugao-EMS plan* no longer matches the build in four places. Floorplan
        gives a partition row of 38 x 130 um partitions with 10 um channels,
@@ -545,6 +590,7 @@ tracks left by the power straps. The route stage's first run will decide.
      - minor
      - Plan corrected in all four places; the channel width stays open as C2.
      - Plan text
+     - closed
    * - C5
      - *Rugao-EMS integration notes*, Power, counts about 44 bump sites of
        each net, while the analysis uses 37 and the stated density gives 47.
@@ -553,3 +599,4 @@ tracks left by the power straps. The route stage's first run will decide.
      - minor
      - Integration notes corrected.
      - Integration notes text
+     - closed
