@@ -78,8 +78,8 @@ First review
        reset only with the core. Every notice taken into the FIFO is released
        exactly once, a framing error without a read. A drop at a full FIFO
        breaks the credit rule and is counted with a sticky bit.
-     - ``lane_reset`` (FIFO full, 16 releases, then a 17th notice), ``errors``
-       (framing release), handle protocol model (credit count)
+     - ``lane_reset_full`` (FIFO full, 16 releases, then a 17th notice),
+       ``errors`` (framing release), handle protocol model (credit count)
      - closed
    * - R5
      - The write ports have no ready. When ``core_rst_n`` rises, the
@@ -164,10 +164,11 @@ First review
      - Every ``core_clk`` register on a port path, at either level, sits within
        35 ps of the flat mean at SS and FF. The top's taps are balanced to the
        routed partition's measured arrival.
-     - Flat timing script (insertion, skew and port-register spread at both
-       corners), not built yet: a miss until the top has its clock tree. The
-       partition alone holds its port registers within 9.7 ps at SS and
-       12.9 ps at FF (``ems_port_signoff_01``).
+     - Flat timing script (``make flat-timing``: insertion, skew and
+       port-register spread at both corners), run on estimated top parasitics
+       in ``ems_flat_01`` and ``ems_flat_02`` and on the routed top in
+       ``ems_signoff_02``. The partition alone holds its port registers within
+       9.7 ps at SS and 12.9 ps at FF (``ems_port_signoff_01``).
      - open: port registers 38.8 ps from the flat mean at SS on the routed top
        (pending ``flat_timing``)
 
@@ -250,7 +251,7 @@ assertion and run on the design.
        three-entry return buffer and allocation by need class (run record
        ``ems_allocation_01``).
      - ``workload``, ``random_handles`` (2.0000), probe bench (lost return
-       slots), bank pipeline model (return credit, checked at four credits)
+       slots), bank pipeline model (return credit, checked at five credits)
      - open: probe seed 26 still loses a slot, as in B1 (pending
        ``probe_random_throughput``)
    * - S5
@@ -380,8 +381,8 @@ push, and a queue without the handle compare.
        cannot buy the slot back. The plan reports the figure without calling
        it a miss, it is not listed as pending, and the probe passes the run.
      - serious
-     - Open. The probe now fails any full-load run above 2.0 cycles per vector
-       and runs seeds 15 and 26, and the miss stands in ``signoff/pending``.
+     - The probe now fails any full-load run above 2.0 cycles per vector and
+       runs seeds 15 and 26, and the miss stands in ``signoff/pending``.
      - Probe bench, ``random`` with seeds 15 and 26, which are not in the
        probe's list of runs until this review. The bench runs
        ``random_handles`` with seed 1 only.
@@ -405,8 +406,8 @@ push, and a queue without the handle compare.
        Estimates and measured figures comes from runs without the nominee
        register.
      - minor
-     - Plan corrected; the probe sweep at depth 14 with the nominee register
-       (seeds 1 to 45) is the measured figure.
+     - Plan corrected. The measured figure is the probe sweep at depth 14
+       with the nominee register, seeds 1 to 45 (``ems_probe_01``).
      - Probe bench at depth 13, not run again
      - closed in the plan, depth 13 not probed again
    * - B4
@@ -459,10 +460,11 @@ push, and a queue without the handle compare.
        queue this happened in about one sit-out in eight. The check predates
        the nominee register, which kept it.
      - minor
-     - Open. Reading the next cycle's blocked bits removes all but 2 of
-       1,669 such sit-outs over random seeds 1 to 45, but moves the lost slots
-       to other seeds (4 of 300 against 7), so the RTL stays frozen and the
-       throughput miss stays listed.
+     - The check was tried on the next cycle's blocked bits. Over random
+       seeds 1 to 45 that leaves 2 of 1,669 sit-outs without a nominee, against
+       291 of 1,483, but it moves the lost slots to other seeds (4 of 300
+       against 7). The RTL therefore stays frozen and the throughput miss
+       stays listed.
      - Bank pipeline model, ``bank_pipeline_sit_out`` (the case) and
        ``bank_pipeline_sit_out_next`` (the check on the next cycle's blocked
        bits, one bank). Probe figures ``sit_outs`` and
@@ -532,13 +534,14 @@ tracks left by the power straps. The route stage's first run will decide.
        the miss is the late tail of the top's own leaves, 176 ps above the
        flat mean.
      - serious
-     - Fixed. The late-leaf step had moved 80 leaves onto a few level-4
+     - The late-leaf step had moved 80 leaves onto a few level-4
        buffers, one of which drove 40 loads. Each grandparent net now takes at
        most two moved leaves within 25 um. Tree 04 reaches 497.5 ps, skew
        101.3 ps at SS, and meets hold at both corners; skew and the
        port-register spread stay open in ``signoff/pending``.
-     - The clock tree stage's report on ``ems_place_11``, not yet recorded
-       under ``runs/``. ``make flat-timing`` has not been run on it.
+     - The tree stage's figures for trees 03 and 04 on ``ems_place_11``
+       (``ems_cts_01``), flat timing on tree 04 (``ems_flat_02``), and flat
+       timing of the routed top (``ems_signoff_02``)
      - open: port registers 38.8 ps from the flat mean at SS on the routed top
        (pending ``flat_timing``, ``ems_cts``)
    * - C2
@@ -549,11 +552,10 @@ tracks left by the power straps. The route stage's first run will decide.
        The width did not change, so the floorplan before this change had the
        same channels. The floorplan check does not measure them.
      - moderate
-     - Open. A channel of a whole number of grid steps at or under 12 um
-       (11.52 um is 20 steps) keeps every channel within the limit. The
-       floorplan check now measures the channels and fails on this floorplan,
-       and the floorplan now steps the partitions by a whole number of grid
-       steps, which gives seven channels of 11.682 um (``ems_place_12``).
+     - The floorplan steps the partitions by a whole number of grid steps,
+       which keeps every channel within the limit and gives seven channels of
+       11.682 um (``ems_place_12``). The floorplan check now measures the
+       channels, and it fails on the earlier floorplan.
      - Floorplan check, ``channels``
      - closed (floorplan check, ``ems_signoff_02``)
    * - C3
@@ -571,11 +573,12 @@ tracks left by the power straps. The route stage's first run will decide.
        model more than the grid. The integration notes do not give the
        analysed positions, so the chip cannot check its bump map against them.
      - moderate
-     - Fixed. Every cell of a 50 um grid from the block's origin that holds
+     - Every cell of a 50 um grid from the block's origin that holds
        part of the L gets its two pads in that part, 52 sites of each net, and
        the integration notes state the grid.
      - ``make ems-bumps`` keeps the committed list equal to the grid's. The
-       top's ``ir`` check has not been run.
+       top's ``ir`` check ran on the 52-site list in ``ems_signoff_02`` and
+       failed.
      - open: the top's drop reads 5.60% on VDD (pending ``ems:ir``, ``ir_sum``)
    * - C4
      - *Rugao-EMS plan* no longer matches the build in four places. Floorplan

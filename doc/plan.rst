@@ -704,8 +704,8 @@ nearest, which also left one entry of margin over the probe's bound.
 
 The nominee register added a cycle to every read, and that margin is spent. At
 depth 14 with the nominee register, the probe's random run lost no return slot
-for want of entries in seeds 1 to 27, and one slot to round-robin in seed 26
-(2.0003 cycles per vector on that seed). All 14 entries were in use in about 5%
+for want of entries in seeds 1 to 45, and one slot to round-robin in seed 26
+(2.0003 cycles per vector on that seed, run ``ems_probe_01``). All 14 entries were in use in about 5%
 of port-cycles, as before.
 
 Partition area
@@ -953,8 +953,10 @@ counts, and the goal is 2.0 at most.
        edge after it. Before it, two overflows in a row on one port must be
        counted twice
    * - ``lane_reset``
-     - Lane reset alone in mid-traffic with a notice at the fourth edge, and a
-       lane reset with the FIFO full followed by 16 releases and a 17th notice
+     - Lane reset alone in mid-traffic with a notice at the fourth edge
+   * - ``lane_reset_full``
+     - Lane reset with the lane's FIFO full, followed by 16 releases and a
+       17th notice
    * - ``ring_reset``
      - Ring reset alone with traffic running, a ring access at the fourth edge,
        then header vectors and a register read checked
