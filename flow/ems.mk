@@ -87,11 +87,11 @@ $(EMS_STAMPS)/groute: $(EMS_DIR)/cts.odb $(EMS_VIEWS) flow/ems/groute.tcl $(EMS_
 $(EMS_STAMPS)/route: $(EMS_DIR)/groute.odb $(EMS_VIEWS) flow/ems/route.tcl flow/ems/routing.tcl $(EMS_LATE) ems-always
 	$(ems_stamp)
 
-$(EMS_STAMPS)/eco_shift: $(EMS_DIR)/route.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/routing.tcl $(EMS_LATE) constraints/ems_shift.sdc \
+$(EMS_STAMPS)/eco_shift: $(EMS_DIR)/route.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/extract.tcl flow/ems/routing.tcl $(EMS_LATE) constraints/ems_shift.sdc \
 		ems-always
 	$(ems_stamp)
 
-$(EMS_STAMPS)/eco: $(EMS_DIR)/eco_shift.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/routing.tcl $(EMS_LATE) $(EMS_SDC) ems-always
+$(EMS_STAMPS)/eco: $(EMS_DIR)/eco_shift.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/extract.tcl flow/ems/routing.tcl $(EMS_LATE) $(EMS_SDC) ems-always
 	$(ems_stamp)
 
 # The partition's GDS goes into the top's.

@@ -51,9 +51,12 @@ set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 
 # Extracted parasitics, as the final stage and sign-off read them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$target_db.spef
-read_spef $build_dir/$target_db.spef
+# Extraction drops the router's patches from the loaded database, and the router, run after it in
+# the same session, met 1.4 million markers in its first pass (route 10, as in route 05). The
+# routed database is therefore extracted in a session of its own.
+exec env EXTRACT_DB=$build_dir/$source_db.odb EXTRACT_SPEF=$build_dir/${target_db}_before.spef \
+    openroad -no_init -exit flow/ems/extract.tcl > $build_dir/logs/eco_${mode}_extract.log 2>@1
+read_spef $build_dir/${target_db}_before.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -177,11 +180,13 @@ if {[check_antennas -report_file $reports/eco_${mode}_antennas.txt]} {
     error "antenna violations after the ECO, see $reports/eco_${mode}_antennas.txt"
 }
 set_thread_count $thread_count
+write_db $build_dir/$target_db.odb
 
+# Timing after the ECO, extracted once the database is written
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$target_db.spef
 foreach corner {SS FF} {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/eco_${mode}_setup_$corner.txt
     report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_${mode}_hold_$corner.txt
 }
 write_metrics $reports/eco_${mode}_metrics.txt
-write_db $build_dir/$target_db.odb
