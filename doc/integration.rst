@@ -8,11 +8,13 @@ in *Rugao-EMS interface*, and the floorplan is derived in *Rugao-EMS plan*,
 Floorplan. These notes give what the chip must provide and respect around the
 block.
 
-The partition ``ems_port`` is signed off (run ``ems_port_signoff_01``). The top
-``ems`` is not signed off, because its detailed route is still unclean (run
-``ems_signoff_02``), and every figure of the top below comes from that route.
-The SRAM macro has a typical Liberty view only, and the figures that rest on it
-are marked as estimates.
+The partition ``ems_port`` is signed off (runs ``ems_port_signoff_01`` and
+``ems_port_release_01``). The top ``ems`` is not signed off. Its detailed route
+is clean (run ``ems_route_10``), but its functional ECO is to be redone and no
+sign-off run has been made on that route, so the top's timing figures below
+come from the unclean route of run ``ems_signoff_02`` unless route 10 is
+named. The SRAM macro has a typical Liberty view only, and the figures that
+rest on it are marked as estimates.
 
 Outline
 -------
@@ -37,10 +39,8 @@ Outline
 
 The outline holds a band of port buffers along the south edge, under the
 partitions, which made it 1.08 um taller than the first layout (383.130 um)
-and stays within the die-area goal of 149,000 um\ :sup:`2`. The band has been
-placed and routed on one partition column (run ``ems_band_01``) but not yet
-routed on the whole top, so the figures of the top below come from the
-outline without it.
+and stays within the die-area goal of 149,000 um\ :sup:`2`. The band is placed and
+routed on the whole top in run ``ems_route_10``.
 
 Pins
 ----

@@ -38,3 +38,9 @@ ems_route_09,ems,groute,,,,14,,10599.9,70686,24faff1
 ems_route_08,ems,groute,-33.8,-196.1,-3.0,0,,10633.4,70400,d530c8f
 ems_route_08,ems,route,,,,0,6,10633.4,70400,d530c8f
 ems_port_release_01,ems_port,signoff,0.0,0.0,6.1,0,0,2733.9,,4d5dbc4
+ems_route_10,ems,place,0.0,0.0,11.7,,,9965.7,59564,f0f413f
+ems_route_10,ems,cts,14.6,0.0,1.2,,,10621.2,70352,f0f413f
+ems_route_10,ems,groute,-28.3,-62.0,-3.7,0,,10687.5,70915,f0f413f
+ems_route_10,ems,route,,,,0,0,10687.5,70915,4de3a34
+ems_route_10,ems,eco_shift,,,8.0,,0,10700.7,71096,713992f
+ems_route_10,ems,final,-956.1,-208941.9,-1.0,,30,10733.5,71490,713992f
