@@ -48,9 +48,10 @@ its best figure and cause.
   1.02% VSS, ``ems_ir_01``) against the top's 1.5%.
 - Random-handle throughput: probe seed 26 reads 2.0003 cycles per vector
   against 2.0, after three attempts (``ems_probe_01``).
-- The top's hand-off views and the lane report on its final database wait for
-  a final database worth handing over. The flow builds both (``make handoff``,
-  ``make lane-report``).
+- The hand-off views of both levels and the lane report were built from
+  route 10's final databases, and all eight lanes are within budget at SS and
+  FF. The top's views carry the functional ECO's timing and are not fit for
+  use until that ECO is redone.
 - Five mutants survive and change nothing at the ports; each has its reason in
   the pending list.
 

@@ -180,7 +180,32 @@ The clock figures of the final stage's own report, on the extracted route:
      - 243.3 ps
      -
 
-Not done on route 10: the top's sign-off run, flat timing and the lane report
-were started by ``make signoff`` after the final stage and stopped unfinished
-when the work was landed; the figures above are the flow's own. The layout
+Hand-off, flat timing and the lane report
+-----------------------------------------
+
+``make signoff`` then built the hand-off views of both levels from their final
+databases (``make handoff``), and flat timing and the lane report read them.
+Flat timing fails on ``core_clk`` alone; every clock and lane item passes::
+
+    PASS core_clk insertion: min 397.2 mean 438.5 max 475.1 ps over 40802 registers, limit 595
+    PASS core_clk skew across the levels: 78.0 ps ..., limit 100
+    PASS core_clk port registers around the flat mean: ... farthest +27.9 ps (response_data[45]_reg) from 438.5 ps, limit 35
+    FAIL core_clk setup: worst slack -956.1 ps from bank_out_port[120]_reg/QN to return_path[0].u_return.high_half[27]_reg/D
+    FAIL core_clk setup (FF): worst slack -573.2 ps, same path
+    FAIL core_clk hold (FF): worst slack -1.1 ps from bank_out_data[760]_reg/QN to bank_out_data[693]_reg/SI
+    LANES PASS at SS: all eight lanes within budget
+    LANES PASS at FF: all eight lanes within budget
+
+Across the eight lanes the worst capture slack is +83.8 ps at SS (lane 2, falling
+edge), the widest clock-to-data spread 58.7 ps against 60, and the worst
+``rx_clk`` insertion 221.7 ps against 350. The depth-based derate, beside the
+flat one, leaves 10.6 to 10.7 ps of each lane's worst setup path uncovered at
+SS (5 data and 4 clock stages). The flat check rejects its bad input (lane 3's
+clock late) as before.
+
+Not done on route 10: the top's sign-off run was started by ``make signoff``
+after the final stage and stopped, unfinished, when the work was landed. By
+then its lock, size, design, equiv, structure, bench, placement, coverage, rtl,
+gatesim, mutants and crossings checks had passed; the layout checks had not
+reported. The layout
 picture is ``doc/images/ems_route_10_final.png``.

@@ -47,12 +47,12 @@ sign-off run and the hand-off.
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003**, and 7 of seeds 1 to 300 lose one slot (a listed miss) | bench `random_handles` and probe, 724f9b4; `ems_probe_01` |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
-| Lane clock-to-data spread | <= 60 ps | 58.1 ps at SS, 34.3 ps at FF (`ems_port` alone, extracted, the partition's own report) | `ems_port_signoff_01`, d5210bf |
-| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass flat on the routed top at SS and FF: setup +87.0 ps worst (SS, falling edge), hold +219.6 ps worst; spread 58.3 ps SS | `ems_signoff_02` (flat timing), bce38cc |
-| `rx_clk` insertion | <= 350 ps | 202.0 ps at SS (`ems_port`, extracted) | `ems_port_signoff_01`, d5210bf |
-| `core_clk` insertion, across both levels | <= 595 ps | the top's own report on the extracted final route: 475.1 ps max at SS (flat mean 439.2), 314.6 ps at FF; flat timing of the routed top: 481.0 ps at SS | `ems_route_10`, 713992f; `ems_signoff_02`, bce38cc |
-| `core_clk` skew across levels | <= 100 ps | the top's own report, extracted final route: 76.9 ps at SS, 65.2 ps at FF | `ems_route_10`, 713992f |
-| Port registers from the mean | <= 35 ps (flat) | the top's own report, extracted final route: 27.1 ps at SS (`response_data[45]`), 30.1 ps at FF (`port_map[115]`); flat timing of the unclean route 05 tree: 38.8 ps at SS | `ems_route_10`, 713992f; `ems_signoff_02` |
+| Lane clock-to-data spread | <= 60 ps | 58.7 ps at SS, worst of eight lanes, flat on the routed top from its hand-off views (lane report) | `ems_route_10`, 713992f |
+| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass at SS and FF in the lane report: setup +83.8 ps worst (SS, falling edge); the depth-based derate leaves 10.6 to 10.7 ps of each worst setup path uncovered | `ems_route_10`, 713992f |
+| `rx_clk` insertion | <= 350 ps | 221.7 ps at SS, worst lane, flat on the routed top | `ems_route_10`, 713992f |
+| `core_clk` insertion, across both levels | <= 595 ps | flat on the routed top from its hand-off views: 475.1 ps max at SS (mean 438.5) | `ems_route_10`, 713992f |
+| `core_clk` skew across levels | <= 100 ps | flat on the routed top: 78.0 ps at SS; the top's own report 65.2 ps at FF | `ems_route_10`, 713992f |
+| Port registers from the mean | <= 35 ps (flat) | flat on the routed top: 27.9 ps at SS (`response_data[45]`); the top's own report 30.1 ps at FF (`port_map[115]`) | `ems_route_10`, 713992f |
 | SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 1.9% after the ECO | `ems_port_signoff_01`, `ems_route_10` |
 | Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); top at the 260 bump sites, old grid: **5.60% VDD, 3.27% VSS**, so the sum is **5.70%**; new grid, own analysis on route 05 (not a sign-off figure): 0.91% VDD, 1.02% VSS | `ems_port_signoff_01`, `ems_signoff_02`, `ems_ir_01` |
 | Cells, `ems` | estimate 19,000, ceiling 38,000 (size check 1.5 x 38,000) | 48,084 at synthesis, within the size check; 57,827 placed, 67,969 after the tree | `ems_place_12`, `ems_cts_02` tree 06 |
@@ -85,9 +85,13 @@ Closed:
   the last track before the notch, whose vias to M2 left route 08's six
   markers) the router ends clean after nine passes, in 77 minutes on 12
   threads (`ems_route_10`). Global routing has no overflow.
-- The top's clock tree on the extracted final route, by the flow's own
-  report: insertion at most 475.1 ps, skew 76.9 ps at SS and 65.2 ps at FF,
-  the port registers within 27.1 ps (SS) and 30.1 ps (FF) of the flat mean.
+- The top's clock tree on the extracted final route, flat from the hand-off
+  views: insertion at most 475.1 ps, skew 78.0 ps at SS, the port registers
+  within 27.9 ps of the flat mean (30.1 ps at FF by the flow's own report).
+- `make handoff` built the views of both levels from their final databases,
+  and the lane report read them: all eight lanes within budget at SS and FF
+  (`ems_route_10`). Flat timing fails on `core_clk` setup and hold alone,
+  which the functional ECO left.
 - The project's own checks in CI: the floorplan and scan check of the placed
   partition, the four-state simulation of the RTL and of both levels'
   synthesized netlists, and the scan shift simulation of the partition's
@@ -123,9 +127,6 @@ Open:
   old grid read 5.60% on VDD and 3.27% on VSS against 1.5% (`ems_signoff_02`),
   and the new grid 0.91% and 1.02% in our own analysis of route 05
   (`ems_ir_01`), which is no sign-off figure.
-- Hand-off and the lane report have been built on the partition and on an
-  estimated top; the top's own hand-off waits for a final database worth
-  handing over.
 - The top's whole run is not recorded in `runs/signoff.csv`, since none has
   passed.
 - The nominee register took the plan's spare latency cycle: a read takes 7
