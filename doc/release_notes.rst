@@ -43,8 +43,8 @@ its best figure and cause.
   FF (``ems_route_10``).
 - Shift-mode hold after the shift ECO (+15.0 ps at SS, +8.0 ps at FF by the
   ECO's own report) is not yet confirmed on the final extraction.
-- The top's drc, lvs, routing, ir and electrical checks have not been run on a
-  clean route. The drop of the denser grid is our own estimate (0.91% VDD,
+- The top's lvs, routing, ir and electrical checks have not been run on a
+  clean route. Its drc passes on route 10 over the windows that the deck drew. The drop of the denser grid is our own estimate (0.91% VDD,
   1.02% VSS, ``ems_ir_01``) against the top's 1.5%.
 - Random-handle throughput: probe seed 26 reads 2.0003 cycles per vector
   against 2.0, after three attempts (``ems_probe_01``).

@@ -206,6 +206,18 @@ clock late) as before.
 Not done on route 10: the top's sign-off run was started by ``make signoff``
 after the final stage and stopped, unfinished, when the work was landed. By
 then its lock, size, design, equiv, structure, bench, placement, coverage, rtl,
-gatesim, mutants and crossings checks had passed; the layout checks had not
-reported. The layout
+gatesim, mutants and crossings checks had passed, and two layout checks had
+reported::
+
+    PASS  grid         7 of 7 items passed, 1324 s
+    FAIL  drc          3 of 4 items passed, 1702 s
+            fail pending/*: nothing fails under the pending row ems:drc: remove the row
+            note: the deck ran on 305 of the die's 1521 windows; --seed draws others
+            note: 337935 markers lie in 17 rules that stock blocks break too, and are not judged
+
+So the deck finds no rule broken beyond those that stock blocks break, on the
+305 windows it drew, M8 and M9 of the denser grid included, and its only
+failure is the pending row that no longer applies, which is removed. The
+remaining 1,216 windows were not drawn in this run. Routing, lvs, slack,
+clocks, electrical and ir had not reported when the run was stopped. The layout
 picture is ``doc/images/ems_route_10_final.png``.
