@@ -45,3 +45,7 @@ ems_route_10,ems,route,,,,0,0,10687.5,70915,4de3a34
 ems_route_10,ems,eco_shift,,,8.0,,0,10700.7,71096,713992f
 ems_route_10,ems,final,-956.1,-208941.9,-1.0,,30,10733.5,71490,713992f
 ems_eco_01,ems,eco_shift,,,2.9,,0,10700.7,71096,cb3ca36
+ems_cts_07,ems,cts,14.8,0.0,4.2,,,10584.4,70133,07ef61a
+ems_cts_07,ems,groute,-82.1,-794.5,-10.7,0,,10669.1,71019,07ef61a
+ems_eco_02,ems,eco,,,,,,,,cb3ca36
+ems_signoff_03,ems,final,-91.5,-10097.5,-3.7,,0,10700.7,71096,07ef61a
