@@ -169,8 +169,9 @@ First review
        in ``ems_flat_01`` and ``ems_flat_02`` and on the routed top in
        ``ems_signoff_02``. The partition alone holds its port registers within
        9.7 ps at SS and 12.9 ps at FF (``ems_port_signoff_01``).
-     - open: port registers 38.8 ps from the flat mean at SS on the routed top
-       (pending ``flat_timing``)
+     - closed: on the clean route the port registers sit 26.9 ps from the
+       flat mean at SS and 31.9 ps at FF, and sign-off's port skew passes
+       (``ems_signoff_03``)
 
 Second review
 -------------
@@ -542,8 +543,8 @@ tracks left by the power straps. The route stage's first run will decide.
      - The tree stage's figures for trees 03 and 04 on ``ems_place_11``
        (``ems_cts_01``), flat timing on tree 04 (``ems_flat_02``), and flat
        timing of the routed top (``ems_signoff_02``)
-     - open: port registers 38.8 ps from the flat mean at SS on the routed top
-       (pending ``flat_timing``, ``ems_cts``)
+     - closed: port registers 26.9 ps (SS) and 31.9 ps (FF) from the flat
+       mean on the clean route, and skew 77.6 ps at SS (``ems_signoff_03``)
    * - C2
      - The partition origins are snapped to the 0.576 um grid after the
        channel is set to its limit of 12 um, so the channels after
@@ -579,7 +580,8 @@ tracks left by the power straps. The route stage's first run will decide.
      - ``make ems-bumps`` keeps the committed list equal to the grid's. The
        top's ``ir`` check ran on the 52-site list in ``ems_signoff_02`` and
        failed.
-     - open: the top's drop reads 5.60% on VDD (pending ``ems:ir``, ``ir_sum``)
+     - closed: with the denser grid the top's ir check passes on the 52-site
+       list, 0.89% on VDD and 1.04% on VSS (``ems_signoff_03``)
    * - C4
      - *Rugao-EMS plan* no longer matches the build in four places. Floorplan
        gives a partition row of 38 x 130 um partitions with 10 um channels,

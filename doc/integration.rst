@@ -10,10 +10,9 @@ block.
 
 The partition ``ems_port`` is signed off (runs ``ems_port_signoff_01`` and
 ``ems_port_release_01``). The top ``ems`` is not signed off. Its detailed route
-is clean (run ``ems_route_10``), but its functional ECO is to be redone and no
-sign-off run has been made on that route, so the top's timing figures below
-come from the unclean route of run ``ems_signoff_02`` unless route 10 is
-named. The SRAM macro has a typical Liberty view only, and the figures that
+is clean, and its sign-off run on that route (run ``ems_signoff_03``) passes
+drc, lvs, routing and the IR drop, while its functional timing stays open
+until the functional ECO routes. Figures below name their run. The SRAM macro has a typical Liberty view only, and the figures that
 rest on it are marked as estimates.
 
 Outline
@@ -155,30 +154,30 @@ tree drives it. Flat timing then measures both levels together.
      - ``ems_cts_02``
    * - ``core_clk`` insertion from the block's pin, min / mean / max
        (estimate)
-     - 399.5 / 438.9 / 481.0
-     - 266.2 / 286.5 / 323.2
+     - 397.2 / 438.2 / 474.8
+     - 256.4 / 287.9 / 324.2
      - 595 max
-     - ``ems_signoff_02``
+     - ``ems_signoff_03``
    * - ``core_clk`` skew across both levels (estimate)
-     - 81.5
-     - 57.0
+     - 77.6
+     - 67.8
      - 100
-     - ``ems_signoff_02``
+     - ``ems_signoff_03``
    * - Port registers, farthest from the flat mean (estimate)
-     - **-38.8**
-     - -19.2
+     - +26.9
+     - +31.9
      - 35
-     - ``ems_signoff_02``
+     - ``ems_signoff_03``
    * - ``rx_clk`` insertion, worst of eight lanes
-     - 203.8
-     - 126.0
+     - 221.7
+     - 136.0
      - 350
-     - ``ems_signoff_02`` (SS), ``ems_signoff_01`` (FF)
+     - ``ems_signoff_03``
    * - Lane clock-to-data spread, worst of eight lanes
-     - 58.3
-     - 38.1
+     - 58.7
+     - 38.2
      - 60
-     - ``ems_signoff_02`` (SS), ``ems_signoff_01`` (FF)
+     - ``ems_signoff_03``
    * - ``ring_clk`` registers, mean
      - about 140
      - about 78
@@ -266,9 +265,9 @@ chain's ports are timed against the clock it runs on, ``rx_clkK`` for chain
 4K, ``ring_clk`` for chain 39 and ``core_clk`` for the rest.
 
 In run ``ems_signoff_01`` ``hv_data2[150]`` missed its output budget by 15.0 ps
-at SS. The worst paths of run ``ems_signoff_02`` lie inside the block, and its
+at SS. The worst paths of run ``ems_signoff_03`` lie inside the block, and its
 record does not list the port paths, so whether every port meets its budget is
-open until the top routes clean.
+open until the functional ECO routes.
 
 Resets
 ------
@@ -365,31 +364,24 @@ two levels add.
      - 0.10%
      - 0.09%
      - ``ems_port_signoff_01``
-   * - Top drop at the bump sites, with the earlier grid that was routed
-       (estimate)
+   * - Top drop at the bump sites (estimate)
      - 1.5%
-     - **5.60%**
-     - **3.27%**
-     - ``ems_signoff_02``
-   * - Sum of the two levels
+     - 0.89%
+     - 1.04%
+     - ``ems_signoff_03``
+   * - Sum of the two levels (estimate)
      - 2.5%
-     - **5.70%**
-     - **3.36%**
-     - ``ems_signoff_02``
-   * - Top drop with the present grid, the project's own analysis on an
-       earlier route, not a sign-off figure (estimate)
-     - 1.5%
-     - 0.91%
-     - 1.02%
-     - ``ems_ir_01``
+     - 0.99%
+     - 1.12%
+     - ``ems_signoff_03``
    * - Power on the workload at SS, whole block (estimate)
      -
      - 185.9 mW
      -
      - ``ems_signoff_01``
 
-The present grid has not been routed or signed off. A sparser bump map, or
-SRAMs that draw more than 3.0 mW, need the top's share checked again.
+A sparser bump map, or SRAMs that draw more than 3.0 mW, need the top's share
+checked again.
 
 Neighbours
 ----------

@@ -7,10 +7,11 @@ crossbar and register ring node, and eight copies of the hardened partition
 ``ems_port``, in ASAP7 at 1.2 GHz. The RTL is frozen at commit 724f9b4.
 
 Release 1.0 is **not signed off as a whole**. The partition is signed off and
-passes the sign-off command's release bars. The top is routed clean for the
-first time, but its functional ECO must be redone and its sign-off run has not
-been made on that route. The README's table gives every target with the run
-and commit behind its figure.
+passes the sign-off command's release bars. The top is routed clean and its
+first sign-off run on that route passes drc, lvs, routing and the IR drop,
+but its functional setup, hold and slew are open, since the functional ECO
+has not yet routed. The README's table gives every target with the run and
+commit behind its figure.
 
 Levels
 ------
@@ -26,9 +27,10 @@ Levels
        at FF, die 4,369.8 um\ :sup:`2`
      - ``ems_port_release_01``, 4d5dbc4
    * - ``ems``
-     - not signed off; the last whole run (SIGNOFF OPEN, 21 checks passed) is
-       on the unclean route of ``ems_signoff_02``
-     - ``ems_route_10``, 713992f; ``ems_signoff_02``, bce38cc
+     - not signed off: SIGNOFF FAIL on the clean route with the shift ECO
+       and no functional ECO (23 checks passed, lvs, routing and ir passing
+       every item; slack, clocks, electrical and record open)
+     - ``ems_signoff_03``, 07ef61a
 
 What is open
 ------------
@@ -36,27 +38,20 @@ What is open
 Each open item stands in the pending list of the sign-off configuration with
 its best figure and cause.
 
-- The top's functional ECO timed the nets it created without wire, and the
-  final extraction reads setup -956.1 ps at SS and hold -1.0 ps at FF, with
-  374 pins over an electrical limit and 30 router markers in one 20 um square.
-  On the clean route before it, setup was -91.5 ps at SS and hold -3.7 ps at
-  FF (``ems_route_10``). After the release, the ECO's repair got a placement
-  estimate for the nets it changes; redone, it ends at -30.2 ps at SS by its
-  own figures, but it was stopped in its detailed route and has no routed
-  result (``ems_eco_01``).
-- Shift-mode hold after the shift ECO: +15.0 ps at SS and +8.0 ps at FF by the
-  ECO's own report at the release; redone after it, +15.1 ps at SS and +2.9 ps
-  at FF on an extraction of the ECO's database, with a clean route
-  (``ems_eco_01``). Sign-off has not read it.
-- The top's lvs, routing, ir and electrical checks have not been run on a
-  clean route. Its drc passes on route 10 over the windows that the deck drew. The drop of the denser grid is our own estimate (0.91% VDD,
-  1.02% VSS, ``ems_ir_01``) against the top's 1.5%.
+- Functional timing of the top: setup -91.5 ps at SS on 463 endpoints, hold
+  -4.3 ps at FF, 184 pins over the slew limit at SS and clock-pin slew of
+  110.0 ps at TT on two pins (``ems_signoff_03``). The functional ECO's
+  repair reaches -30.2 ps by its own figures, but its router stopped in its
+  third pass with DRT-1231 after 39,661 markers in the first, and it wrote no
+  database (``ems_eco_02``). Most of the setup miss is the derate on tree that
+  the bank output and response registers do not share (``ems_cts_07``).
+- Shift-mode hold at sign-off: -29.6 ps at FF on 26 endpoints and -0.8 ps at
+  TT on 2, ring registers into ``port_enable`` (``ems_signoff_03``).
 - Random-handle throughput: probe seed 26 reads 2.0003 cycles per vector
   against 2.0, after three attempts (``ems_probe_01``).
-- The hand-off views of both levels and the lane report were built from
-  route 10's final databases, and all eight lanes are within budget at SS and
-  FF. The top's views carry the functional ECO's timing and are not fit for
-  use until that ECO is redone.
+- The hand-off views of both levels and the lane report were built from the
+  final databases of ``ems_signoff_03``, and all eight lanes are within
+  budget at SS and FF. The top's views carry its open functional timing.
 - Five mutants survive and change nothing at the ports; each has its reason in
   the pending list.
 

@@ -10,19 +10,22 @@ the block's L-shaped outline. The top `ems` holds the banks, the write path,
 read arbitration, the read crossbar and the register ring node; the partition
 `ems_port` is hardened once and placed eight times.
 
-![ems after routing and its ECO stages (run ems_route_10, 713992f)](doc/images/ems_route_10_final.png)
+![ems after routing and its shift-mode ECO (run ems_signoff_03, 07ef61a)](doc/images/ems_signoff_03_final.png)
 
 ## Release 1.0
 
 This is release 1.0 (see `doc/release_notes.rst`). The partition `ems_port` is
 signed off: the sign-off command gives SIGNOFF PASS on it, with its release
-bars, at commit 4d5dbc4 (run `ems_port_release_01`). The top `ems` is **not
-signed off**, so the design as a whole is not signed off. Its detailed route
-is clean for the first time (run `ems_route_10`), but the functional ECO left
-30 router markers and a setup miss of 956 ps, its redone repair has not yet
-routed (run `ems_eco_01`), and the top's sign-off run has not been made on
-this route. What is closed and what is open is listed under
-Status.
+bars, at commit 4d5dbc4 (run `ems_port_release_01`), and again in run
+`ems_signoff_03`. The top `ems` is **not signed off**, so the design as a
+whole is not signed off. Its first sign-off run on a clean route
+(`ems_signoff_03`, commit 07ef61a, with the shift-mode ECO and no functional
+ECO) passes 23 checks, drc among them, and every item of lvs, routing and ir,
+whose only miss was the pending rows of the unclean route. It leaves setup
+(-91.5 ps at SS), hold, clock-pin slew at TT and signal slew open. The
+functional ECO that would repair them has not routed: its change is too large
+for an incremental route in the crossbar (`ems_eco_02`). What is closed and
+what is open is listed under Status.
 
 ## Targets and results
 
@@ -32,8 +35,11 @@ specification's uncertainty, unless another corner is named. Placed figures of
 the top use ideal core and ring clocks. The SRAM has a typical-only model, so
 every figure that involves it is an estimate. Route 10 ran `make signoff` in
 the project's build folder from synthesis, each stage on the committed scripts
-named in its record; it was stopped after the final stage, during the top's
-sign-off run and the hand-off.
+named in its record, and was stopped during the top's sign-off run. Run
+`ems_signoff_03` finished that `make signoff` in the same build folder on
+commit 07ef61a, with the shift ECO's database standing in for the functional
+ECO's, which wrote none (a copy made by hand, as its record says). No figure
+here comes from a clean checkout's `make signoff`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,20 +48,20 @@ sign-off run and the hand-off.
 | `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst, hold +11.7 ps with ideal core clock, 59,564 cells with the port buffer band | `ems_route_10`, f0f413f |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +14.6 ps SS, hold +21.0 ps SS and +1.2 ps FF (placement parasitics) | `ems_route_10`, f0f413f |
 | Global routing of `ems` | no overflow | **0** (23.89% of the tracks); the stage ends at setup -28.3 ps at SS (`hv_ready1` to `u_port1`, a wire buffer with 464 ps of slew at the partition pin) and hold -3.7 ps at FF | `ems_route_10`, f0f413f |
-| Detailed routing of `ems` | no violation | **0** after the router's ninth pass (38,754 after the first); 0 after the shift-mode ECO; **30** after the functional ECO, all in one 20 um square (x 140 to 160 um, y 180 to 200 um) | `ems_route_10`, 4de3a34 (route), 713992f (ECO) |
-| `core_clk` at SS and FF, `ems` routed and extracted | slack >= 0 | clean route before the ECO: **setup -91.5 ps at SS**, **hold -3.7 ps at FF**, **shift hold -90.6 ps at SS** (removal at the core reset synchronizer); after the shift ECO, on an extraction of its database, shift hold +15.1 ps at SS and +2.9 ps at FF (`ems_eco_01`, cb3ca36); route 10's functional ECO left **setup -956.1 ps at SS**, hold -1.0 ps at FF, since its repair timed its new nets without wire, and the redone functional ECO is under Open | `ems_route_10`, 713992f; `ems_eco_01`, cb3ca36 |
-| Electrical, `ems` | within Liberty and SDC limits | 253 slew violations on the clean route before the ECO; **374** pins over a limit after the functional ECO (own report, final stage) | `ems_route_10`, 713992f |
+| Detailed routing of `ems` | no violation | **0** after the router's ninth pass (38,754 after the first) and after the shift-mode ECO; sign-off's routing, drc and lvs pass on it. The functional ECO's route stopped in its third pass (39,661 and 7,052 markers after the first two, then DRT-1231) | `ems_route_10`, 4de3a34; `ems_signoff_03`, 07ef61a; `ems_eco_02`, cb3ca36 |
+| `core_clk` at SS and FF, `ems` routed and extracted | slack >= 0 | sign-off of the clean route after the shift ECO, functional mode unrepaired: **setup -91.5 ps at SS** (463 endpoints), **hold -4.3 ps at FF**, **shift hold -29.6 ps at FF** and -0.8 ps at TT (ring `access_data` to `port_enable`); flat timing of the same views: **setup -97.7 ps at SS** (`hv_ready1` into `u_port1`) | `ems_signoff_03`, 07ef61a |
+| Electrical, `ems` | within Liberty and SDC limits | sign-off: **184 pins** over the 320 ps slew limit at SS (worst 619.1 ps), 85 at TT, 92 at FF; clock-pin slew **110.0 ps at TT** on 2 pins against 60 ps | `ems_signoff_03`, 07ef61a |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003**, and 7 of seeds 1 to 300 lose one slot (a listed miss) | bench `random_handles` and probe, 724f9b4; `ems_probe_01` |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
-| Lane clock-to-data spread | <= 60 ps | 58.7 ps at SS, worst of eight lanes, flat on the routed top from its hand-off views (lane report) | `ems_route_10`, 713992f |
-| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass at SS and FF in the lane report: setup +83.8 ps worst (SS, falling edge); the depth-based derate leaves 10.6 to 10.7 ps of each worst setup path uncovered | `ems_route_10`, 713992f |
-| `rx_clk` insertion | <= 350 ps | 221.7 ps at SS, worst lane, flat on the routed top | `ems_route_10`, 713992f |
-| `core_clk` insertion, across both levels | <= 595 ps | flat on the routed top from its hand-off views: 475.1 ps max at SS (mean 438.5) | `ems_route_10`, 713992f |
-| `core_clk` skew across levels | <= 100 ps | flat on the routed top: 78.0 ps at SS; the top's own report 65.2 ps at FF | `ems_route_10`, 713992f |
-| Port registers from the mean | <= 35 ps (flat) | flat on the routed top: 27.9 ps at SS (`response_data[45]`); the top's own report 30.1 ps at FF (`port_map[115]`) | `ems_route_10`, 713992f |
-| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 1.9% after the ECO | `ems_port_signoff_01`, `ems_route_10` |
-| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | partition 0.10% (sign-off, ideal supplies at its M6 pins); top at the 260 bump sites, old grid: **5.60% VDD, 3.27% VSS**, so the sum is **5.70%**; new grid, own analysis on route 05 (not a sign-off figure): 0.91% VDD, 1.02% VSS | `ems_port_signoff_01`, `ems_signoff_02`, `ems_ir_01` |
+| Lane clock-to-data spread | <= 60 ps | 58.7 ps at SS, worst of eight lanes, flat on the routed top from its hand-off views (lane report) | `ems_signoff_03`, 07ef61a |
+| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass at SS and FF in the lane report: setup +83.8 ps worst (SS, falling edge); the depth-based derate leaves 10.6 to 10.7 ps of each worst setup path uncovered | `ems_signoff_03`, 07ef61a |
+| `rx_clk` insertion | <= 350 ps | 221.7 ps at SS, worst lane, flat on the routed top | `ems_signoff_03`, 07ef61a |
+| `core_clk` insertion, across both levels | <= 595 ps | flat on the routed top from its hand-off views: 474.8 ps max at SS (mean 438.2) | `ems_signoff_03`, 07ef61a |
+| `core_clk` skew across levels | <= 100 ps | flat on the routed top: 77.6 ps at SS, 67.8 ps at FF | `ems_signoff_03`, 07ef61a |
+| Port registers from the mean | <= 35 ps (flat), 41.7 ps at each level (sign-off) | flat on the routed top: 26.9 ps at SS, 31.9 ps at FF (`response_data[45]`); sign-off's port skew passes | `ems_signoff_03`, 07ef61a |
+| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 1.5% after the shift ECO | `ems_port_signoff_01`, `ems_signoff_03` |
+| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | top at the 260 bump sites with the denser grid, signed off: 0.89% VDD, 1.04% VSS; partition 0.10% and 0.09%; sums 0.99% and 1.12% | `ems_signoff_03`, 07ef61a; `ems_port_signoff_01` |
 | Cells, `ems` | estimate 19,000, ceiling 38,000 (size check 1.5 x 38,000) | 48,084 at synthesis, within the size check; 57,827 placed, 67,969 after the tree | `ems_place_12`, `ems_cts_02` tree 06 |
 | Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
 | Die area | <= 149,000 um2 top, <= 4,400 um2 partition | 147,783 um2 (384.642 x 384.210 um), 4,369.8 um2 | `ems_route_10`, `ems_port_release_01` |
@@ -82,21 +88,26 @@ Closed:
 - The top's floorplan with the port buffer band: 384 lane and release ports
   each with its own buffer, placed by script in a 5 um band under the
   partitions (`ems_band_01`), within the die-area goal.
-- The top's drc on route 10: the sign-off run's deck breaks no rule beyond
-  those that stock blocks break, on the 305 of 1,521 windows it drew, with
-  the denser grid's M8 and M9; its grid check passes too (`ems_route_10`,
-  a run stopped before its other layout checks reported).
+- The top's layout on the clean route: sign-off's drc (no rule beyond those
+  that stock blocks break, with the denser grid's M8 and M9), lvs, routing
+  and grid checks pass (`ems_signoff_03`).
 - The top's detailed route. With the notch fix of commit f0f413f (M3 kept off
   the last track before the notch, whose vias to M2 left route 08's six
   markers) the router ends clean after nine passes, in 77 minutes on 12
   threads (`ems_route_10`). Global routing has no overflow.
-- The top's clock tree on the extracted final route, flat from the hand-off
-  views: insertion at most 475.1 ps, skew 78.0 ps at SS, the port registers
-  within 27.9 ps of the flat mean (30.1 ps at FF by the flow's own report).
+- The top's static IR drop with the denser grid, signed off: 0.89% on VDD
+  and 1.04% on VSS against 1.5%, and the sums with the partition 0.99% and
+  1.12% against 2.5% (`ems_signoff_03`).
+- Shift-mode removal at the core reset synchronizer (-90.6 ps on the clean
+  route), closed by the shift ECO's 30 hold buffers with a clean route of the
+  changed nets (`ems_eco_01`).
+- The top's clock tree on the extracted route, flat from the hand-off views:
+  insertion at most 474.8 ps, skew 77.6 ps at SS and 67.8 ps at FF, the port
+  registers within 26.9 ps of the flat mean at SS and 31.9 ps at FF, and
+  sign-off's port skew passes (`ems_signoff_03`).
 - `make handoff` built the views of both levels from their final databases,
   and the lane report read them: all eight lanes within budget at SS and FF
-  (`ems_route_10`). Flat timing fails on `core_clk` setup and hold alone,
-  which the functional ECO left.
+  (`ems_signoff_03`). Flat timing fails on `core_clk` setup and hold alone.
 - The project's own checks in CI: the floorplan and scan check of the placed
   partition, the four-state simulation of the RTL and of both levels'
   synthesized netlists, and the scan shift simulation of the partition's
@@ -105,40 +116,32 @@ Closed:
   hand-off views, the bump sites and the drop sum.
 
 Open:
-- The functional ECO of the top. On the clean route it found setup -91.5 ps at
-  SS, hold -3.7 ps at FF and 253 slew violations. Its repair inserted 234
-  buffers for slew and 160 for hold and resized 223 cells, but OpenROAD timed
-  every net it created without wire (EST-0027, no parasitic estimate on a
-  routed database), so the final extraction reads setup -956.1 ps at SS on
-  crossbar nets whose new buffers drive 76 to 102 fF, and 374 pins over an
-  electrical limit. Its router left 30 markers in one 20 um square where the
-  new buffers cluster (`ems_route_10`). The ECO script now gives the repair a
-  placement estimate for the nets it changes, with the wire 1.3 times the
-  platform's (fitted on the worst path's nets), and reads the extraction over
-  it; its closing reports read an extraction of the written database. Redone
-  on route 10's clean route, the repair ends at setup -30.2 ps at SS by its
-  own figures (20 endpoints, the paths that the tree clocks late at launch),
-  with 363 slew buffers, 49 setup buffers, 832 resized cells and 21 hold
-  buffers, but the incremental global route of its 2,100 changed nets took
-  about 50 minutes and the run was stopped in the router's first pass, so it
-  has no routed result (`ems_eco_01`, cb3ca36).
-- Shift-mode hold on the routed top is closed by the shift ECO, not yet by
-  sign-off: its 30 buffers take the -90.6 ps removal and hold misses to
-  +15.1 ps at SS and +2.9 ps at FF, read on an extraction of the database it
-  wrote, and its route of the changed nets is clean (`ems_eco_01`, cb3ca36).
-- The top's sign-off run on a clean route. The last whole run is on the
-  unclean route of commit bce38cc (`ems_signoff_02`, SIGNOFF OPEN, 21 checks
-  passed); its lvs, routing, slack, clocks, electrical and ir misses stand
-  in `signoff/pending` until a run on route 10's successor replaces them.
-- The worst functional paths run from the bank output registers through the
-  crossbar's six-buffer fanout to the port response registers. On the worst
-  path the launch is clocked at 478.1 ps and the capture at 405.2 ps at SS,
-  against a flat mean of 439.2 ps, so the tree spends 73 ps of the period
-  there (`ems_route_10`).
-- The top's static IR drop with the denser grid has not been signed off: the
-  old grid read 5.60% on VDD and 3.27% on VSS against 1.5% (`ems_signoff_02`),
-  and the new grid 0.91% and 1.02% in our own analysis of route 05
-  (`ems_ir_01`), which is no sign-off figure.
+- Functional setup and hold of the top, and slew. Sign-off of the clean
+  route with the functional mode unrepaired reads setup -91.5 ps at SS on 463
+  endpoints (bank output registers through the crossbar to the response
+  registers), hold -4.3 ps at FF, 184 pins over the slew limit at SS and
+  clock-pin slew of 110.0 ps at TT on two bank command registers
+  (`ems_signoff_03`). Flat timing adds `hv_ready1` into `u_port1` at
+  -97.7 ps, a path that the top's sign-off times by the partition's Liberty
+  view. The functional ECO's repair reaches -30.2 ps by its own figures, but
+  its 1,083 changed cells, most of them in the crossbar, took 56 minutes of
+  incremental global route, and its router met 39,661 markers after the first
+  pass and stopped in the third with DRT-1231 (a pin without an access point),
+  writing no database (`ems_eco_02`). Route 10's earlier functional ECO timed
+  its new nets without wire (EST-0027) and read -956.1 ps once extracted; the
+  ECO script now estimates changed nets from placement with the extraction
+  read over them (`ems_eco_01`).
+- The cause of the setup class, read on route 10: the clock costs the worst
+  path about 57 ps, of which 12 ps is skew and about 45 ps the 5% derate on
+  some 300 ps of tree that the bank output and response registers do not
+  share. A lead of 35 ps for the bank outputs on a tree of their own gained
+  37 ps on average at the tree stage but read -82.1 ps at global route against
+  route 10's -28.3 ps, with the port registers 40.1 ps from the mean, and is
+  not taken (`ems_cts_07`). A common branch for both ends, and slew repair
+  before routing, are the next attempts.
+- Shift-mode hold at sign-off: -29.6 ps at FF on 26 endpoints and -0.8 ps at
+  TT on 2, from the ring's `access_data` registers into `port_enable`, which
+  the shift ECO's own report did not list (`ems_signoff_03`).
 - The top's whole run is not recorded in `runs/signoff.csv`, since none has
   passed.
 - The nominee register took the plan's spare latency cycle: a read takes 7
