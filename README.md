@@ -100,7 +100,8 @@ Closed:
   1.12% against 2.5% (`ems_signoff_03`).
 - Shift-mode removal at the core reset synchronizer (-90.6 ps on the clean
   route), closed by the shift ECO's 30 hold buffers with a clean route of the
-  changed nets (`ems_eco_01`).
+  changed nets (`ems_eco_01`); sign-off reads it at +4.6 ps at FF
+  (`ems_signoff_03`).
 - The top's clock tree on the extracted route, flat from the hand-off views:
   insertion at most 474.8 ps, skew 77.6 ps at SS and 67.8 ps at FF, the port
   registers within 26.9 ps of the flat mean at SS and 31.9 ps at FF, and
