@@ -94,6 +94,10 @@ $(EMS_STAMPS)/eco_shift: $(EMS_DIR)/route.odb $(EMS_VIEWS) flow/ems/eco.tcl flow
 $(EMS_STAMPS)/eco: $(EMS_DIR)/eco_shift.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/extract.tcl flow/ems/routing.tcl $(EMS_LATE) $(EMS_SDC) ems-always
 	$(ems_stamp)
 
+$(EMS_STAMPS)/eco_route: $(EMS_DIR)/eco_groute.odb $(EMS_DIR)/eco_groute.txt $(EMS_VIEWS) flow/ems/eco_route.tcl flow/ems/extract.tcl \
+		flow/ems/routing.tcl $(EMS_LATE) $(EMS_SDC) ems-always
+	$(ems_stamp)
+
 # The partition's GDS goes into the top's.
 $(EMS_STAMPS)/final: $(EMS_DIR)/eco.odb $(EMS_VIEWS) $(BUILD)/ems_port/final.gds flow/ems/final.tcl $(EMS_LATE) \
 		$(EMS_SDC) ems-always
@@ -141,15 +145,20 @@ $(EMS_DIR)/route.odb: $(EMS_STAMPS)/route
 	$(call ems_openroad,flow/ems/route.tcl,route)
 	@head -1 $(EMS_DIR)/reports/route_violations.txt
 
-# The timing ECO repairs on extracted parasitics and routes only what it changed, or passes the
-# database through where timing already meets its margins: first hold in the scan shift mode,
-# which the earlier stages do not time, then setup and hold in the functional mode.
+# The timing ECO repairs on extracted parasitics, or passes the database through where timing
+# already meets its margins: first hold in the scan shift mode, which the earlier stages do not
+# time, routing only what it changed, then setup, hold and slew in the functional mode.
 $(EMS_DIR)/eco_shift.odb: $(EMS_STAMPS)/eco_shift
 	$(call ems_openroad,flow/ems/eco.tcl,eco_shift,ECO_MODE=shift)
 	@cat $(EMS_DIR)/reports/eco_shift_metrics.txt
 
-$(EMS_DIR)/eco.odb: $(EMS_STAMPS)/eco
+# The functional ECO routes the whole top again: globally in its own session, then in detail.
+$(EMS_DIR)/eco_groute.odb $(EMS_DIR)/eco_groute.txt &: $(EMS_STAMPS)/eco
 	$(call ems_openroad,flow/ems/eco.tcl,eco,ECO_MODE=func)
+	@cat $(EMS_DIR)/eco_groute.txt
+
+$(EMS_DIR)/eco.odb: $(EMS_STAMPS)/eco_route
+	$(call ems_openroad,flow/ems/eco_route.tcl,eco_route)
 	@cat $(EMS_DIR)/reports/eco_func_metrics.txt
 
 # The final stage writes the database, DEF, netlist, SPEF, GDS and the layout picture together.

@@ -1,9 +1,10 @@
 # ems timing ECO on the routed database, in one mode: repair on extracted parasitics, then route
-# what changed. ECO_MODE=shift repairs hold in the scan shift mode, on route.odb, and writes
-# eco_shift.odb; ECO_MODE=func repairs setup and hold in the functional mode on that, and writes
-# eco.odb. One mode a session, since the two constraint files cannot be unloaded from each other.
-# Where a mode already meets its margins, or routing.tcl holds the repair back, the database passes
-# through unchanged.
+# what changed. ECO_MODE=shift repairs hold in the scan shift mode, on route.odb, routes the nets
+# that it changed and writes eco_shift.odb. ECO_MODE=func repairs setup, hold and slew in the
+# functional mode on that, routes the whole top again globally and writes eco_groute.odb, which
+# eco_route.tcl routes in detail into eco.odb. One mode a session, since the two constraint files
+# cannot be unloaded from each other. Where a mode already meets its margins, or the settings hold
+# the repair back, the database passes through unchanged.
 source flow/common.tcl
 source flow/ems/settings.tcl
 source flow/ems/reports.tcl
@@ -12,6 +13,14 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set reports $build_dir/reports
 file mkdir $reports
 set_thread_count $thread_count
+
+# The route stage after the functional ECO reads this note: a count of 0 passes the routed database
+# through, anything else is a global route waiting for the detailed router.
+proc write_eco_note {path changed} {
+    set channel [open $path w]
+    puts $channel "changed $changed"
+    close $channel
+}
 
 # ECO settings
 # On the unclean route the router's ECO pass did not keep to the nets that the shift ECO changed:
@@ -33,7 +42,7 @@ switch $mode {
     }
     func {
         set source_db eco_shift
-        set target_db eco
+        set target_db eco_groute
         set sdc constraints/ems_func.sdc
     }
     default {
@@ -114,6 +123,7 @@ if {!$needed || !$eco_repair} {
     # A copy of the file, since extraction has dropped the router's patches from the loaded database.
     write_metrics $reports/eco_${mode}_metrics.txt
     file copy -force $build_dir/$source_db.odb $build_dir/$target_db.odb
+    write_eco_note $build_dir/$target_db.txt 0
     exit
 }
 
@@ -124,8 +134,58 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair. New and resized cells are the only ones that the legaliser may move.
-global_route -start_incremental
+# Clock-pin slew
+# Sign-off holds each register's clock-pin slew to 60 ps at the typical corner, which this session
+# does not load. The tree builder hung two registers 131 um apart (their bounding box with the
+# driver) on one leaf net of its sixth level, clknet_6_21__leaf_u_core_clock_mux.clk_out_regs, and
+# the wire alone gave 110.0 ps at TT on bank_slot[13].u_bank.command_address[2]_reg/CLK (run
+# ems_signoff_03). On the shift ECO's extraction that pin reads 114.9 ps at SS and the other
+# register on the net 85.9 ps; of the other 11,412 register clock pins none reads more than
+# 62.7 ps at SS, and all pass at TT. A register clock pin over clock_slew_limit at SS gets a BUFx8
+# of its own beside it, driven from its net; the timing repair below then sees the new latency.
+# More than clock_slew_fixes_allowed such pins would be a tree to rebuild, not to patch, and stop
+# the stage.
+set clock_slew_limit 75
+set clock_slew_fixes_allowed 8
+if {$mode eq "func"} {
+    set slow_pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} {
+            error "no slew at [get_full_name $pin]"
+        }
+        if {$slew > $clock_slew_limit} {
+            lappend slow_pins [list $pin $slew]
+        }
+    }
+    puts "eco $mode: [llength $slow_pins] register clock pins over $clock_slew_limit ps of slew at SS"
+    foreach item $slow_pins {
+        puts [format "  %s %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]]
+    }
+    if {[llength $slow_pins] > $clock_slew_fixes_allowed} {
+        error "[llength $slow_pins] register clock pins are over $clock_slew_limit ps of slew, more than $clock_slew_fixes_allowed"
+    }
+    # The resizer's own command, so that the parasitics of the nets it changes stay consistent
+    # (cells made through the database directly left them invalid, and repair_design then stopped
+    # with EST-0104). The branch nets are marked as clock nets once the repair is done.
+    set clock_slew_nets {}
+    set index 0
+    foreach item $slow_pins {
+        set pin [lindex $item 0]
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_slew_buffer_$index -net_name clock_slew_net_$index
+        lappend clock_slew_nets [[sta::sta_to_db_pin $pin] getNet]
+        incr index
+    }
+}
+
+# Repair. New and resized cells are the only ones that the legaliser may move. Only the shift ECO
+# routes incrementally.
+if {$mode eq "shift"} {
+    global_route -start_incremental
+}
 if {$mode eq "func"} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20 -cap_margin 20
@@ -149,16 +209,77 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {$mode eq "func"} {
+    foreach net $clock_slew_nets {
+        $net setSigType CLOCK
+        puts "eco $mode: clock-pin slew branch [$net getName]"
+    }
+}
+
+# The functional repair changes about a thousand cells, most of them in the crossbar between the bank
+# rows. Routed incrementally, its global route took 56 minutes and the detailed router stopped in
+# its third pass with DRT-1231 after 39,661 and 7,052 markers (run ems_eco_02). It therefore takes
+# every signal and clock wire up and routes the top again from the repaired placement, as the
+# route stages did for route 10's clean route; eco_route.tcl routes it in detail in a session of its
+# own, since the router needs most of the machine's memory and this session holds the timing.
+set changed 0
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+        incr changed
+    }
+}
+if {$mode eq "func"} {
+    set wires 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr wires
+        }
+    }
+    puts "eco $mode: $changed cells new, resized or moved; wires removed from all $wires routed nets"
+    # As the global-route stage: 20 congestion iterations, and overflow beyond one stops the stage.
+    set overflow_allowed 1
+    file delete -force $reports/eco_${mode}_congestion.rpt
+    utl::teeStringBegin
+    global_route -congestion_iterations 20 -congestion_report_file $reports/eco_${mode}_congestion.rpt -allow_congestion -verbose
+    set log [utl::teeStringEnd]
+    write_overflow $reports/eco_${mode}_overflow.txt $log $reports/eco_${mode}_congestion.rpt
+    set totals [regexp -all -inline -line {^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+    if {![llength $totals]} {
+        error "the global router printed no total overflow"
+    }
+    set overflow [lindex $totals end]
+    if {$overflow > $overflow_allowed} {
+        write_db $build_dir/${target_db}_congested.odb
+        error "global routing left $overflow overflow, more than $overflow_allowed, see $reports/eco_${mode}_overflow.txt"
+    }
+    # The repair's own figures on global-route parasitics, before the detailed route
+    estimate_parasitics -global_routing
+    foreach corner {SS FF} {
+        report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/eco_${mode}_groute_setup_$corner.txt
+        report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_${mode}_groute_hold_$corner.txt
+    }
+    write_metrics $reports/eco_${mode}_groute_metrics.txt
+    if {[check_antennas -report_file $reports/eco_${mode}_antennas.txt]} {
+        error "antenna violations after the ECO's global route, see $reports/eco_${mode}_antennas.txt"
+    }
+    write_db $build_dir/$target_db.odb
+    write_eco_note $build_dir/$target_db.txt $changed
+    exit
+}
 
 # The wires of every net on a new, resized or moved cell are removed for the router.
 set touched {}
-set changed 0
 foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
         continue
     }
-    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
