@@ -49,3 +49,5 @@ ems_cts_07,ems,cts,14.8,0.0,4.2,,,10584.4,70133,07ef61a
 ems_cts_07,ems,groute,-82.1,-794.5,-10.7,0,,10669.1,71019,07ef61a
 ems_eco_02,ems,eco,,,,,,,,cb3ca36
 ems_signoff_03,ems,final,-91.5,-10097.5,-3.7,,0,10700.7,71096,07ef61a
+ems_eco_03,ems,eco_groute,-18.6,-26.2,0.7,0,,10810.3,71652,4bb8596
+ems_eco_03,ems,eco,-62.0,-658.8,-18.5,,0,10810.3,71652,4bb8596
