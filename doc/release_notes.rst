@@ -27,10 +27,10 @@ Levels
        at FF, die 4,369.8 um\ :sup:`2`
      - ``ems_port_release_01``, 4d5dbc4
    * - ``ems``
-     - not signed off: SIGNOFF FAIL on the clean route with the shift ECO
-       and no functional ECO (23 checks passed, lvs, routing and ir passing
-       every item; slack, clocks, electrical and record open)
-     - ``ems_signoff_03``, 07ef61a
+     - not signed off: SIGNOFF OPEN after the functional ECO, with the top
+       routed again (26 checks passed, drc, lvs, routing and ir among them;
+       slack, clocks, electrical and record open, each on the pending list)
+     - ``ems_signoff_04``, 4bb8596
 
 What is open
 ------------
@@ -38,19 +38,22 @@ What is open
 Each open item stands in the pending list of the sign-off configuration with
 its best figure and cause.
 
-- Functional timing of the top: setup -91.5 ps at SS on 463 endpoints, hold
-  -4.3 ps at FF, 184 pins over the slew limit at SS and clock-pin slew of
-  110.0 ps at TT on two pins (``ems_signoff_03``). The functional ECO's
-  repair reaches -30.2 ps by its own figures, but its router stopped in its
-  third pass with DRT-1231 after 39,661 markers in the first, and it wrote no
-  database (``ems_eco_02``). Most of the setup miss is the derate on tree that
-  the bank output and response registers do not share (``ems_cts_07``).
-- Shift-mode hold at sign-off: -29.6 ps at FF on 26 endpoints and -0.8 ps at
-  TT on 2, ring registers into ``port_enable`` (``ems_signoff_03``).
+- Functional timing of the top: setup -62.0 ps at SS on 37 endpoints, output
+  setup -15.2 ps on one port, hold -16.6 ps at FF on 3 endpoints, 135 pins
+  over the slew limit at SS and clock-pin slew of 61.22 ps at TT on one pin
+  (``ems_signoff_04``). The functional ECO routes the whole top again after
+  its repair; the route is clean (``ems_eco_03``). Flat timing also finds the
+  port registers 36.9 ps from the flat mean at SS and 39.6 ps at FF, against
+  35, after the clock nets were routed again. Most of the remaining setup
+  miss is the derate on tree that the bank output and response registers do
+  not share (``ems_cts_07``).
+- Shift-mode hold at sign-off: -18.8 ps at SS on 8 ring endpoints and
+  -16.6 ps at FF (``ems_signoff_04``). The ECO stages did not time registers
+  behind clock gates in the shift mode; the change that does has not run.
 - Random-handle throughput: probe seed 26 reads 2.0003 cycles per vector
   against 2.0, after three attempts (``ems_probe_01``).
 - The hand-off views of both levels and the lane report were built from the
-  final databases of ``ems_signoff_03``, and all eight lanes are within
+  final databases of ``ems_signoff_04``, and all eight lanes are within
   budget at SS and FF. The top's views carry its open functional timing.
 - Five mutants survive and change nothing at the ports; each has its reason in
   the pending list.

@@ -51,3 +51,4 @@ ems_eco_02,ems,eco,,,,,,,,cb3ca36
 ems_signoff_03,ems,final,-91.5,-10097.5,-3.7,,0,10700.7,71096,07ef61a
 ems_eco_03,ems,eco_groute,-18.6,-26.2,0.7,0,,10810.3,71652,4bb8596
 ems_eco_03,ems,eco,-62.0,-658.8,-18.5,,0,10810.3,71652,4bb8596
+ems_signoff_04,ems,final,-62.0,-643.9,-16.6,,0,10810.3,71652,4bb8596

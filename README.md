@@ -10,21 +10,20 @@ the block's L-shaped outline. The top `ems` holds the banks, the write path,
 read arbitration, the read crossbar and the register ring node; the partition
 `ems_port` is hardened once and placed eight times.
 
-![ems after routing and its shift-mode ECO (run ems_signoff_03, 07ef61a)](doc/images/ems_signoff_03_final.png)
+![ems after its functional ECO, routed again (run ems_signoff_04, 4bb8596)](doc/images/ems_signoff_04_final.png)
 
 ## Release 1.0
 
 This is release 1.0 (see `doc/release_notes.rst`). The partition `ems_port` is
 signed off: the sign-off command gives SIGNOFF PASS on it, with its release
 bars, at commit 4d5dbc4 (run `ems_port_release_01`), and again in run
-`ems_signoff_03`. The top `ems` is **not signed off**, so the design as a
-whole is not signed off. Its first sign-off run on a clean route
-(`ems_signoff_03`, commit 07ef61a, with the shift-mode ECO and no functional
-ECO) passes 23 checks, drc among them, and every item of lvs, routing and ir,
-whose only miss was the pending rows of the unclean route. It leaves setup
-(-91.5 ps at SS), hold, clock-pin slew at TT and signal slew open. The
-functional ECO that would repair them has not routed: its change is too large
-for an incremental route in the crossbar (`ems_eco_02`). What is closed and
+`ems_signoff_04`. The top `ems` is **not signed off**, so the design as a
+whole is not signed off. Its latest sign-off run (`ems_signoff_04`, commit
+4bb8596), on the functional ECO's route, gives SIGNOFF OPEN: 26 checks pass,
+drc, lvs, routing and ir among them, and every miss is on the pending list:
+setup -62.0 ps at SS on 37 endpoints, output setup -15.2 ps, hold -16.6 ps at
+FF and -18.8 ps in the shift mode at SS, clock-pin slew 61.22 ps at TT on one
+pin against 60, and signal slew on 135 pins at SS. What is closed and
 what is open is listed under Status.
 
 ## Targets and results
@@ -35,11 +34,11 @@ specification's uncertainty, unless another corner is named. Placed figures of
 the top use ideal core and ring clocks. The SRAM has a typical-only model, so
 every figure that involves it is an estimate. Route 10 ran `make signoff` in
 the project's build folder from synthesis, each stage on the committed scripts
-named in its record, and was stopped during the top's sign-off run. Run
-`ems_signoff_03` finished that `make signoff` in the same build folder on
-commit 07ef61a, with the shift ECO's database standing in for the functional
-ECO's, which wrote none (a copy made by hand, as its record says). No figure
-here comes from a clean checkout's `make signoff`.
+named in its record. Runs `ems_eco_03` and `ems_signoff_04` then ran the
+functional ECO (`make ems-eco`) and `make signoff` in the same build folder
+on commit 4bb8596, from the shift ECO's database of `ems_eco_01`, whose stage
+was kept current by hand as the ECO's record says. No figure here comes from
+a clean checkout's `make signoff`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -47,21 +46,21 @@ here comes from a clean checkout's `make signoff`.
 | Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_release_01`, 4d5dbc4 |
 | `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst, hold +11.7 ps with ideal core clock, 59,564 cells with the port buffer band | `ems_route_10`, f0f413f |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +14.6 ps SS, hold +21.0 ps SS and +1.2 ps FF (placement parasitics) | `ems_route_10`, f0f413f |
-| Global routing of `ems` | no overflow | **0** (23.89% of the tracks); the stage ends at setup -28.3 ps at SS (`hv_ready1` to `u_port1`, a wire buffer with 464 ps of slew at the partition pin) and hold -3.7 ps at FF | `ems_route_10`, f0f413f |
-| Detailed routing of `ems` | no violation | **0** after the router's ninth pass (38,754 after the first) and after the shift-mode ECO; sign-off's routing, drc and lvs pass on it. The functional ECO's route stopped in its third pass (39,661 and 7,052 markers after the first two, then DRT-1231) | `ems_route_10`, 4de3a34; `ems_signoff_03`, 07ef61a; `ems_eco_02`, cb3ca36 |
-| `core_clk` at SS and FF, `ems` routed and extracted | slack >= 0 | sign-off of the clean route after the shift ECO, functional mode unrepaired: **setup -91.5 ps at SS** (463 endpoints), **hold -4.3 ps at FF**, **shift hold -29.6 ps at FF** and -0.8 ps at TT (ring `access_data` to `port_enable`); flat timing of the same views: **setup -97.7 ps at SS** (`hv_ready1` into `u_port1`) | `ems_signoff_03`, 07ef61a |
-| Electrical, `ems` | within Liberty and SDC limits | sign-off: **184 pins** over the 320 ps slew limit at SS (worst 619.1 ps), 85 at TT, 92 at FF; clock-pin slew **110.0 ps at TT** on 2 pins against 60 ps | `ems_signoff_03`, 07ef61a |
+| Global routing of `ems` | no overflow | **0** (23.89% of the tracks); the stage ends at setup -28.3 ps at SS (`hv_ready1` to `u_port1`, a wire buffer with 464 ps of slew at the partition pin) and hold -3.7 ps at FF ; the functional ECO's fresh global route of the repaired top: **0** (24.06%), setup -18.6 ps at SS, hold +0.7 ps at FF on its parasitics | `ems_route_10`, f0f413f; `ems_eco_03`, 4bb8596 |
+| Detailed routing of `ems` | no violation | **0** after the router's ninth pass (38,754 after the first); after the functional ECO, the top routed again from its repaired placement, **0** after the tenth pass (38,763 after the first, 78 min); sign-off's routing, drc and lvs pass on it | `ems_route_10`, 4de3a34; `ems_eco_03`, `ems_signoff_04`, 4bb8596 |
+| `core_clk` at SS and FF, `ems` routed and extracted | slack >= 0 | sign-off of the functional ECO's route: **setup -62.0 ps at SS** (37 endpoints, bank outputs to `response_data`), **output setup -15.2 ps** (`hv_data0[84]`), **hold -16.6 ps at FF** (3 endpoints), **shift hold -18.8 ps at SS** (8, ring `read_data` to `access_data`) and -16.6 ps at FF; flat timing of the same views: setup -62.0 ps at SS, hold -16.6 ps at FF | `ems_signoff_04`, 4bb8596 |
+| Electrical, `ems` | within Liberty and SDC limits | sign-off: **135 pins** over the 320 ps slew limit at SS (worst 725.8 ps), 74 at TT, 65 at FF; clock-pin slew **61.22 ps at TT** on 1 pin against 60 ps | `ems_signoff_04`, 4bb8596 |
 | Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003**, and 7 of seeds 1 to 300 lose one slot (a listed miss) | bench `random_handles` and probe, 724f9b4; `ems_probe_01` |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
-| Lane clock-to-data spread | <= 60 ps | 58.7 ps at SS, worst of eight lanes, flat on the routed top from its hand-off views (lane report) | `ems_signoff_03`, 07ef61a |
-| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass at SS and FF in the lane report: setup +83.8 ps worst (SS, falling edge); the depth-based derate leaves 10.6 to 10.7 ps of each worst setup path uncovered | `ems_signoff_03`, 07ef61a |
-| `rx_clk` insertion | <= 350 ps | 221.7 ps at SS, worst lane, flat on the routed top | `ems_signoff_03`, 07ef61a |
-| `core_clk` insertion, across both levels | <= 595 ps | flat on the routed top from its hand-off views: 474.8 ps max at SS (mean 438.2) | `ems_signoff_03`, 07ef61a |
-| `core_clk` skew across levels | <= 100 ps | flat on the routed top: 77.6 ps at SS, 67.8 ps at FF | `ems_signoff_03`, 07ef61a |
-| Port registers from the mean | <= 35 ps (flat), 41.7 ps at each level (sign-off) | flat on the routed top: 26.9 ps at SS, 31.9 ps at FF (`response_data[45]`); sign-off's port skew passes | `ems_signoff_03`, 07ef61a |
-| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 1.5% after the shift ECO | `ems_port_signoff_01`, `ems_signoff_03` |
-| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | top at the 260 bump sites with the denser grid, signed off: 0.89% VDD, 1.04% VSS; partition 0.10% and 0.09%; sums 0.99% and 1.12% | `ems_signoff_03`, 07ef61a; `ems_port_signoff_01` |
+| Lane clock-to-data spread | <= 60 ps | 58.8 ps at SS, worst of eight lanes, flat on the routed top from its hand-off views (lane report) | `ems_signoff_04`, 4bb8596 |
+| Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass at SS and FF in the lane report: setup +83.9 ps worst (SS); the depth-based derate and what it leaves uncovered per lane are in the report | `ems_signoff_04`, 4bb8596 |
+| `rx_clk` insertion | <= 350 ps | 221.9 ps at SS, worst lane, flat on the routed top | `ems_signoff_04`, 4bb8596 |
+| `core_clk` insertion, across both levels | <= 595 ps | flat on the routed top from its hand-off views: 483.5 ps max at SS (mean 429.7) | `ems_signoff_04`, 4bb8596 |
+| `core_clk` skew across levels | <= 100 ps | flat on the routed top: 90.7 ps at SS, 81.7 ps at FF (77.6 and 67.8 before the clock nets were routed again) | `ems_signoff_04`, 4bb8596 |
+| Port registers from the mean | <= 35 ps (flat), 41.7 ps at each level (sign-off) | flat on the routed top: **36.9 ps at SS** (`wi_context[18]`, early) and **39.6 ps at FF** (`rsp_last`, behind an ECO clock buffer); sign-off's port skew passes (34.9 ps) | `ems_signoff_04`, 4bb8596 |
+| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 2.2% after the functional ECO | `ems_port_signoff_01`, `ems_eco_03` |
+| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | top at the 260 bump sites with the denser grid, signed off: 0.89% VDD, 1.05% VSS; partition 0.10% and 0.09%; sums 0.99% and 1.14% | `ems_signoff_04`, 4bb8596; `ems_port_signoff_01` |
 | Cells, `ems` | estimate 19,000, ceiling 38,000 (size check 1.5 x 38,000) | 48,084 at synthesis, within the size check; 57,827 placed, 67,969 after the tree | `ems_place_12`, `ems_cts_02` tree 06 |
 | Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
 | Die area | <= 149,000 um2 top, <= 4,400 um2 partition | 147,783 um2 (384.642 x 384.210 um), 4,369.8 um2 | `ems_route_10`, `ems_port_release_01` |
@@ -90,25 +89,25 @@ Closed:
   partitions (`ems_band_01`), within the die-area goal.
 - The top's layout on the clean route: sign-off's drc (no rule beyond those
   that stock blocks break, with the denser grid's M8 and M9), lvs, routing
-  and grid checks pass (`ems_signoff_03`).
+  and grid checks pass (`ems_signoff_03`), and again after the functional
+  ECO routed the whole top again (`ems_signoff_04`).
 - The top's detailed route. With the notch fix of commit f0f413f (M3 kept off
   the last track before the notch, whose vias to M2 left route 08's six
   markers) the router ends clean after nine passes, in 77 minutes on 12
   threads (`ems_route_10`). Global routing has no overflow.
 - The top's static IR drop with the denser grid, signed off: 0.89% on VDD
-  and 1.04% on VSS against 1.5%, and the sums with the partition 0.99% and
-  1.12% against 2.5% (`ems_signoff_03`).
+  and 1.05% on VSS against 1.5%, and the sums with the partition 0.99% and
+  1.14% against 2.5% (`ems_signoff_04`).
 - Shift-mode removal at the core reset synchronizer (-90.6 ps on the clean
   route), closed by the shift ECO's 30 hold buffers with a clean route of the
   changed nets (`ems_eco_01`); sign-off reads it at +4.6 ps at FF
   (`ems_signoff_03`).
-- The top's clock tree on the extracted route, flat from the hand-off views:
-  insertion at most 474.8 ps, skew 77.6 ps at SS and 67.8 ps at FF, the port
-  registers within 26.9 ps of the flat mean at SS and 31.9 ps at FF, and
-  sign-off's port skew passes (`ems_signoff_03`).
+- The top's clock insertion and skew on the extracted route, flat from the
+  hand-off views: insertion at most 483.5 ps, skew 90.7 ps at SS and 81.7 ps
+  at FF, and sign-off's port skew passes (`ems_signoff_04`).
 - `make handoff` built the views of both levels from their final databases,
   and the lane report read them: all eight lanes within budget at SS and FF
-  (`ems_signoff_03`). Flat timing fails on `core_clk` setup and hold alone.
+  (`ems_signoff_04`).
 - The project's own checks in CI: the floorplan and scan check of the placed
   partition, the four-state simulation of the RTL and of both levels'
   synthesized netlists, and the scan shift simulation of the partition's
@@ -117,32 +116,39 @@ Closed:
   hand-off views, the bump sites and the drop sum.
 
 Open:
-- Functional setup and hold of the top, and slew. Sign-off of the clean
-  route with the functional mode unrepaired reads setup -91.5 ps at SS on 463
-  endpoints (bank output registers through the crossbar to the response
-  registers), hold -4.3 ps at FF, 184 pins over the slew limit at SS and
-  clock-pin slew of 110.0 ps at TT on two bank command registers
-  (`ems_signoff_03`). Flat timing adds `hv_ready1` into `u_port1` at
-  -97.7 ps, a path that the top's sign-off times by the partition's Liberty
-  view. The functional ECO's repair reaches -30.2 ps by its own figures, but
-  its 1,083 changed cells, most of them in the crossbar, took 56 minutes of
-  incremental global route, and its router met 39,661 markers after the first
-  pass and stopped in the third with DRT-1231 (a pin without an access point),
-  writing no database (`ems_eco_02`). Route 10's earlier functional ECO timed
-  its new nets without wire (EST-0027) and read -956.1 ps once extracted; the
-  ECO script now estimates changed nets from placement with the extraction
-  read over them (`ems_eco_01`).
+- Functional setup and hold of the top, and slew. The functional ECO now
+  routes the whole top again from its repaired placement, since its changes
+  (1,086 cells, most of them in the crossbar) could not be routed
+  incrementally (`ems_eco_02`); that route is clean after ten passes
+  (`ems_eco_03`). Its sign-off reads setup -62.0 ps at SS on 37 endpoints
+  (bank outputs through the crossbar to the response registers, on nets that
+  the fresh route laid longer than the repair's extraction), output setup
+  -15.2 ps on `hv_data0[84]`, hold -16.6 ps at FF on three endpoints, and
+  135 pins over the slew limit at SS (`ems_signoff_04`). Flat timing reads
+  the same setup and hold.
+- The clock after the ECO: routing the clock nets again moved the top's
+  registers 13 ps early against the partitions' and widened the skew by
+  14 ps, so flat timing finds `wi_context[18]` 36.9 ps from the flat mean at
+  SS; the ECO's two buffers for the 110 ps clock-pin slew of `ems_signoff_03`
+  fixed it but clock `rsp_last` 39.6 ps late at FF and gave the hold misses;
+  and one clock pin reads 61.22 ps of slew at TT against 60
+  (`ems_signoff_04`). The next ECO keeps the clock nets' routes, and the
+  slew fix moves to the tree stage.
 - The cause of the setup class, read on route 10: the clock costs the worst
   path about 57 ps, of which 12 ps is skew and about 45 ps the 5% derate on
   some 300 ps of tree that the bank output and response registers do not
   share. A lead of 35 ps for the bank outputs on a tree of their own gained
   37 ps on average at the tree stage but read -82.1 ps at global route against
   route 10's -28.3 ps, with the port registers 40.1 ps from the mean, and is
-  not taken (`ems_cts_07`). A common branch for both ends, and slew repair
-  before routing, are the next attempts.
-- Shift-mode hold at sign-off: -29.6 ps at FF on 26 endpoints and -0.8 ps at
-  TT on 2, from the ring's `access_data` registers into `port_enable`, which
-  the shift ECO's own report did not list (`ems_signoff_03`).
+  not taken (`ems_cts_07`).
+- Shift-mode hold: -18.8 ps at SS on 8 ring endpoints (`read_data` to
+  `access_data`) and -16.6 ps at FF (`ems_signoff_04`). The ECO stages read
+  the kit's Liberty, in which a clock gate with its test enable held at 1
+  passes no clock edge, so they never timed the registers behind a gate in
+  the shift mode (the -29.6 ps into `port_enable` of `ems_signoff_03`, found
+  untimed with the kit's files and at -29.56 ps without the gate's
+  condition). The change that gives the ECO stages the gates as sign-off
+  reads them is committed after `ems_signoff_04` and has not run.
 - The top's whole run is not recorded in `runs/signoff.csv`, since none has
   passed.
 - The nominee register took the plan's spare latency cycle: a read takes 7
