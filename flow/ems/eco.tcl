@@ -10,6 +10,7 @@ source flow/ems/settings.tcl
 source flow/ems/reports.tcl
 source flow/ems/routing.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+source flow/ems/gate_libs.tcl
 set reports $build_dir/reports
 file mkdir $reports
 set_thread_count $thread_count
