@@ -169,9 +169,11 @@ First review
        in ``ems_flat_01`` and ``ems_flat_02`` and on the routed top in
        ``ems_signoff_02``. The partition alone holds its port registers within
        9.7 ps at SS and 12.9 ps at FF (``ems_port_signoff_01``).
-     - closed: on the clean route the port registers sit 26.9 ps from the
-       flat mean at SS and 31.9 ps at FF, and sign-off's port skew passes
-       (``ems_signoff_03``)
+     - open again: on the clean route of ``ems_signoff_03`` the port
+       registers sat 26.9 ps from the flat mean at SS and 31.9 ps at FF; after
+       the functional ECO routed the clock nets again they sit 36.9 ps (SS)
+       and 39.6 ps (FF) from it, while sign-off's port skew passes
+       (``ems_signoff_04``)
 
 Second review
 -------------
@@ -543,8 +545,11 @@ tracks left by the power straps. The route stage's first run will decide.
      - The tree stage's figures for trees 03 and 04 on ``ems_place_11``
        (``ems_cts_01``), flat timing on tree 04 (``ems_flat_02``), and flat
        timing of the routed top (``ems_signoff_02``)
-     - closed: port registers 26.9 ps (SS) and 31.9 ps (FF) from the flat
-       mean on the clean route, and skew 77.6 ps at SS (``ems_signoff_03``)
+     - open again: port registers 26.9 ps (SS) and 31.9 ps (FF) from the
+       flat mean on the clean route, and skew 77.6 ps at SS
+       (``ems_signoff_03``); after the functional ECO routed the clock nets
+       again, 36.9 ps and 39.6 ps from it and skew 90.7 ps at SS
+       (``ems_signoff_04``)
    * - C2
      - The partition origins are snapped to the 0.576 um grid after the
        channel is set to its limit of 12 um, so the channels after
@@ -581,7 +586,8 @@ tracks left by the power straps. The route stage's first run will decide.
        top's ``ir`` check ran on the 52-site list in ``ems_signoff_02`` and
        failed.
      - closed: with the denser grid the top's ir check passes on the 52-site
-       list, 0.89% on VDD and 1.04% on VSS (``ems_signoff_03``)
+       list, 0.89% on VDD and 1.04% on VSS (``ems_signoff_03``), and 0.89%
+       and 1.05% after the functional ECO (``ems_signoff_04``)
    * - C4
      - *Rugao-EMS plan* no longer matches the build in four places. Floorplan
        gives a partition row of 38 x 130 um partitions with 10 um channels,
