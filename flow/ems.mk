@@ -98,6 +98,14 @@ $(EMS_STAMPS)/eco_route: $(EMS_DIR)/eco_groute.odb $(EMS_DIR)/eco_groute.txt $(E
 		flow/ems/routing.tcl $(EMS_LATE) $(EMS_SDC) ems-always
 	$(ems_stamp)
 
+$(EMS_STAMPS)/eco_post_shift: $(EMS_DIR)/eco_route.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/gate_libs.tcl flow/ems/extract.tcl flow/ems/routing.tcl \
+		$(EMS_LATE) constraints/ems_shift.sdc ems-always
+	$(ems_stamp)
+
+$(EMS_STAMPS)/eco_post_func: $(EMS_DIR)/eco_post_shift.odb $(EMS_VIEWS) flow/ems/eco.tcl flow/ems/gate_libs.tcl flow/ems/extract.tcl \
+		flow/ems/routing.tcl $(EMS_LATE) $(EMS_SDC) ems-always
+	$(ems_stamp)
+
 # The partition's GDS goes into the top's.
 $(EMS_STAMPS)/final: $(EMS_DIR)/eco.odb $(EMS_VIEWS) $(BUILD)/ems_port/final.gds flow/ems/final.tcl $(EMS_LATE) \
 		$(EMS_SDC) ems-always
@@ -157,9 +165,19 @@ $(EMS_DIR)/eco_groute.odb $(EMS_DIR)/eco_groute.txt &: $(EMS_STAMPS)/eco
 	$(call ems_openroad,flow/ems/eco.tcl,eco,ECO_MODE=func)
 	@cat $(EMS_DIR)/eco_groute.txt
 
-$(EMS_DIR)/eco.odb: $(EMS_STAMPS)/eco_route
+$(EMS_DIR)/eco_route.odb: $(EMS_STAMPS)/eco_route
 	$(call ems_openroad,flow/ems/eco_route.tcl,eco_route)
 	@cat $(EMS_DIR)/reports/eco_func_metrics.txt
+
+# Two small rounds on that route, each routing only what it changes: hold in the scan shift mode,
+# then slew, setup by sizing and hold in the functional mode.
+$(EMS_DIR)/eco_post_shift.odb: $(EMS_STAMPS)/eco_post_shift
+	$(call ems_openroad,flow/ems/eco.tcl,eco_post_shift,ECO_MODE=post_shift)
+	@cat $(EMS_DIR)/reports/eco_post_shift_metrics.txt
+
+$(EMS_DIR)/eco.odb: $(EMS_STAMPS)/eco_post_func
+	$(call ems_openroad,flow/ems/eco.tcl,eco_post_func,ECO_MODE=post_func)
+	@cat $(EMS_DIR)/reports/eco_post_func_metrics.txt
 
 # The final stage writes the database, DEF, netlist, SPEF, GDS and the layout picture together.
 $(EMS_DIR)/final.odb $(EMS_DIR)/final.def $(EMS_DIR)/final.v $(EMS_DIR)/final.spef \

@@ -2,9 +2,13 @@
 # what changed. ECO_MODE=shift repairs hold in the scan shift mode, on route.odb, routes the nets
 # that it changed and writes eco_shift.odb. ECO_MODE=func repairs setup, hold and slew in the
 # functional mode on that, routes the whole top again globally and writes eco_groute.odb, which
-# eco_route.tcl routes in detail into eco.odb. One mode a session, since the two constraint files
-# cannot be unloaded from each other. Where a mode already meets its margins, or the settings hold
-# the repair back, the database passes through unchanged.
+# eco_route.tcl routes in detail into eco_route.odb. Two small rounds follow on that route, each
+# routing only what it changes: ECO_MODE=post_shift repairs hold in the scan shift mode, into
+# eco_post_shift.odb; ECO_MODE=post_func repairs slew, hold and, by cell sizing only, setup in the
+# functional mode and moves a leaf clock buffer far from its one sink beside it, into eco.odb.
+# One mode a session, since the two constraint files cannot be
+# unloaded from each other. Where a mode already meets its margins, or the settings hold the repair
+# back, the database passes through unchanged.
 source flow/common.tcl
 source flow/ems/settings.tcl
 source flow/ems/reports.tcl
@@ -46,10 +50,23 @@ switch $mode {
         set target_db eco_groute
         set sdc constraints/ems_func.sdc
     }
+    post_shift {
+        set source_db eco_route
+        set target_db eco_post_shift
+        set sdc constraints/ems_shift.sdc
+    }
+    post_func {
+        set source_db eco_post_shift
+        set target_db eco
+        set sdc constraints/ems_func.sdc
+    }
     default {
-        error "ECO_MODE must be shift or func, not $mode"
+        error "ECO_MODE must be shift, func, post_shift or post_func, not $mode"
     }
 }
+set timing_mode [expr {$mode in {shift post_shift} ? "shift" : "func"}]
+# Only the functional ECO routes the whole top again; the others route what they change.
+set full_route [expr {$mode eq "func"}]
 
 read_db $build_dir/$source_db.odb
 set_placement_padding -global -left $cell_padding -right $cell_padding
@@ -99,18 +116,64 @@ foreach corner {SS FF} {
     }
 }
 # Shift runs at 100 MHz, so only its hold is repaired.
-if {$mode eq "func" && [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $setup_margin} {
+if {$timing_mode eq "func" && [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $setup_margin} {
     set needed 1
 }
 # Slew and capacitance on the routed nets. A long wire that the incremental global route took
 # round a detour reached 464 ps of slew at a partition pin in route 10, and 73 pins were over the
 # 320 ps limit at the end of the global-route stage.
 set electrical 0
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set electrical [regexp {VIOLATED} [sta::redirect_string_end]]
     if {$electrical} {
+        set needed 1
+    }
+}
+# A leaf buffer far from its one sink
+# The tree builder can leave a leaf buffer with one register far from it, and the wire then sets
+# the pin's slew: on the functional ECO's route (run ems_eco_03),
+# return_path[7].u_return.read_select[0]_reg/CLK is the one sink of
+# clknet_6_20__leaf_u_core_clock_mux.clk_out_regs, 102 um from its BUFx16f, and reads 65.7 ps at
+# SS (61.22 ps at TT in sign-off, over its 60 ps). No other leaf buffer of that level is nearer
+# than 92 um, so the pin cannot move to another leaf; instead the leaf buffer moves beside its sink
+# and the long wire goes upstream, to its input, where no register's clock pin is. The register
+# keeps about its latency. The functional round moves each leaf buffer with one sink whose slew at
+# SS is over clock_pin_slew_limit (sign-off's limit, taken at the slower corner) and that is more than
+# clock_leaf_distance um from it, after the repair, which therefore does not see the move.
+set clock_pin_slew_limit 60
+set clock_leaf_distance 50
+set clock_leaf_moves {}
+if {$mode eq "post_func"} {
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} {
+            error "no slew at [get_full_name $pin]"
+        }
+        if {$slew <= $clock_pin_slew_limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {![string match clknet_*__leaf_* [$net getName]] || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set buffer [$driver getInst]
+            }
+        }
+        lassign [[$iterm getInst] getLocation] rx ry
+        lassign [$buffer getLocation] bx by
+        set distance [ord::dbu_to_microns [expr {abs($bx - $rx) + abs($by - $ry)}]]
+        if {$distance > $clock_leaf_distance} {
+            puts [format "eco %s: %s, %.1f ps at SS, the one sink of %s, %.1f um from %s; the buffer moves beside it" \
+                $mode [get_full_name $pin] $slew [$net getName] $distance [$buffer getName]]
+            lappend clock_leaf_moves [list $buffer $rx $ry]
+        }
+    }
+    if {[llength $clock_leaf_moves]} {
         set needed 1
     }
 }
@@ -182,9 +245,9 @@ if {$mode eq "func"} {
     }
 }
 
-# Repair. New and resized cells are the only ones that the legaliser may move. Only the shift ECO
-# routes incrementally.
-if {$mode eq "shift"} {
+# Repair. New and resized cells are the only ones that the legaliser may move. All but the
+# functional ECO route incrementally.
+if {!$full_route} {
     global_route -start_incremental
 }
 if {$mode eq "func"} {
@@ -194,12 +257,29 @@ if {$mode eq "func"} {
     # No buffer removal: removing a routed buffer merges two nets' global routes, which do not meet
     # at its pin, and the incremental global route stopped the repair at its first move (GRT-0703).
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp -skip_buffer_removal
+} elseif {$mode eq "post_func"} {
+    # The round on the routed top must stay small enough to route incrementally (ECO 02's 1,083
+    # changed cells were not): slew to the limit with a 10% margin, setup by cell sizing, Vt and pin
+    # swaps only, then hold with buffers.
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    repair_timing -hold -hold_margin $hold_margin
 } else {
     repair_timing -hold -hold_margin $hold_margin
 }
+# The leaf buffers to move go to their sink's site and are legalised with the new and resized cells.
+set moved {}
+foreach move $clock_leaf_moves {
+    lassign $move buffer x y
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation $x $y
+    dict set moved [$buffer getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && ![dict exists $moved [$inst getName]]
         && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -230,7 +310,7 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-if {$mode eq "func"} {
+if {$full_route} {
     set wires 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
@@ -296,7 +376,7 @@ foreach net [dict keys $touched] {
         incr wires
     }
 }
-puts "eco $mode: $changed cells new, resized or moved; wires removed from $wires of [dict size $touched] nets"
+puts "eco $mode: $changed cells new, resized or moved ([llength $clock_leaf_moves] of them leaf clock buffers); wires removed from $wires of [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
 
 # Detailed route of the changed nets

@@ -1,8 +1,8 @@
 # ems detailed routing after the functional ECO, and the ECO's timing on its extraction
 # eco.tcl (ECO_MODE=func) repairs the shift ECO's routed database and routes it again globally into
 # eco_groute.odb, with a note of how many cells it changed. This stage routes that in detail with the
-# route stage's passes and writes eco.odb; where the repair changed nothing, the routed database
-# passes through unchanged.
+# route stage's passes and writes eco_route.odb, on which the two small ECO rounds follow; where the
+# repair changed nothing, the routed database passes through unchanged.
 source flow/common.tcl
 source flow/ems/settings.tcl
 source flow/ems/reports.tcl
@@ -20,7 +20,7 @@ if {![regexp {^changed (\d+)\s*$} $note -> changed]} {
 }
 if {$changed == 0} {
     puts "eco route: the functional ECO changed nothing, the routed database passes unchanged"
-    file copy -force $build_dir/eco_groute.odb $build_dir/eco.odb
+    file copy -force $build_dir/eco_groute.odb $build_dir/eco_route.odb
     exit
 }
 
@@ -45,13 +45,13 @@ if {[check_antennas -report_file $reports/eco_route_antennas.txt]} {
     error "antenna violations after the ECO's detailed route, see $reports/eco_route_antennas.txt"
 }
 set_thread_count $thread_count
-write_db $build_dir/eco.odb
+write_db $build_dir/eco_route.odb
 
 # Timing on the written database, extracted in a session of its own, as the ECO reads it before
 # its repair
-exec env EXTRACT_DB=$build_dir/eco.odb EXTRACT_SPEF=$build_dir/eco.spef \
+exec env EXTRACT_DB=$build_dir/eco_route.odb EXTRACT_SPEF=$build_dir/eco_route.spef \
     openroad -no_init -exit flow/ems/extract.tcl > $build_dir/logs/eco_func_extract_after.log 2>@1
-read_spef $build_dir/eco.spef
+read_spef $build_dir/eco_route.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints constraints/ems_func.sdc
