@@ -170,7 +170,7 @@ $(EMS_DIR)/eco_route.odb: $(EMS_STAMPS)/eco_route
 	@cat $(EMS_DIR)/reports/eco_func_metrics.txt
 
 # Two small rounds on that route, each routing only what it changes: hold in the scan shift mode,
-# then slew, setup by sizing and hold in the functional mode.
+# then setup by sizing and hold in the functional mode.
 $(EMS_DIR)/eco_post_shift.odb: $(EMS_STAMPS)/eco_post_shift
 	$(call ems_openroad,flow/ems/eco.tcl,eco_post_shift,ECO_MODE=post_shift)
 	@cat $(EMS_DIR)/reports/eco_post_shift_metrics.txt

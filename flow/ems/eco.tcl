@@ -4,7 +4,7 @@
 # functional mode on that, routes the whole top again globally and writes eco_groute.odb, which
 # eco_route.tcl routes in detail into eco_route.odb. Two small rounds follow on that route, each
 # routing only what it changes: ECO_MODE=post_shift repairs hold in the scan shift mode, into
-# eco_post_shift.odb; ECO_MODE=post_func repairs slew, hold and, by cell sizing only, setup in the
+# eco_post_shift.odb; ECO_MODE=post_func repairs hold and, by cell sizing only, setup in the
 # functional mode and moves a leaf clock buffer far from its one sink beside it, into eco.odb.
 # One mode a session, since the two constraint files cannot be
 # unloaded from each other. Where a mode already meets its margins, or the settings hold the repair
@@ -259,11 +259,11 @@ if {$mode eq "func"} {
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp -skip_buffer_removal
 } elseif {$mode eq "post_func"} {
     # The round on the routed top must stay small enough to route incrementally (ECO 02's 1,083
-    # changed cells were not): slew to the limit with a 10% margin, setup by cell sizing, Vt and pin
-    # swaps only, then hold with buffers.
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    # changed cells were not), and make no new long net: setup by cell sizing, Vt and pin swaps
+    # only, then hold with buffers. Slew is not repaired here. Its buffers split long crossbar nets,
+    # and the incremental route laid the 72 new nets where the first route had left room, with up
+    # to 13.5 kohm against the estimate's wire: setup at SS read -29.2 ps by the repair's figures and
+    # -494.4 ps extracted (run ems_eco_04).
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin
 } else {
