@@ -172,8 +172,9 @@ First review
      - open again: on the clean route of ``ems_signoff_03`` the port
        registers sat 26.9 ps from the flat mean at SS and 31.9 ps at FF; after
        the functional ECO routed the clock nets again they sit 36.9 ps (SS)
-       and 39.6 ps (FF) from it, while sign-off's port skew passes
-       (``ems_signoff_04``)
+       and 39.6 ps (FF) from it (``ems_signoff_04``), and after the ECO
+       rounds' leaf move 47.0 ps and 50.7 ps, while sign-off's port skew
+       passes (``ems_signoff_05``)
 
 Second review
 -------------
@@ -549,7 +550,9 @@ tracks left by the power straps. The route stage's first run will decide.
        flat mean on the clean route, and skew 77.6 ps at SS
        (``ems_signoff_03``); after the functional ECO routed the clock nets
        again, 36.9 ps and 39.6 ps from it and skew 90.7 ps at SS
-       (``ems_signoff_04``)
+       (``ems_signoff_04``); after the ECO rounds, 47.0 ps and 50.7 ps and
+       skew 107.3 ps at SS, all on one level-5 cluster of the tree
+       (``ems_signoff_05``)
    * - C2
      - The partition origins are snapped to the 0.576 um grid after the
        channel is set to its limit of 12 um, so the channels after
@@ -586,8 +589,9 @@ tracks left by the power straps. The route stage's first run will decide.
        top's ``ir`` check ran on the 52-site list in ``ems_signoff_02`` and
        failed.
      - closed: with the denser grid the top's ir check passes on the 52-site
-       list, 0.89% on VDD and 1.04% on VSS (``ems_signoff_03``), and 0.89%
-       and 1.05% after the functional ECO (``ems_signoff_04``)
+       list, 0.89% on VDD and 1.04% on VSS (``ems_signoff_03``), 0.89%
+       and 1.05% after the functional ECO (``ems_signoff_04``), and 0.887%
+       and 1.054% after the ECO rounds (``ems_signoff_05``)
    * - C4
      - *Rugao-EMS plan* no longer matches the build in four places. Floorplan
        gives a partition row of 38 x 130 um partitions with 10 um channels,

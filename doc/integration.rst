@@ -10,9 +10,11 @@ block.
 
 The partition ``ems_port`` is signed off (runs ``ems_port_signoff_01`` and
 ``ems_port_release_01``). The top ``ems`` is not signed off. Its detailed route
-is clean, also after the functional ECO routed it again, and its sign-off run
-on that route (run ``ems_signoff_04``) passes drc, lvs, routing and the IR
-drop, while its functional timing, clock-pin slew and signal slew stay open. Figures below name their run. The SRAM macro has a typical Liberty view only, and the figures that
+is clean, also after the functional ECO routed it again and two small ECO
+rounds routed what they changed, and its sign-off run on that route (run
+``ems_signoff_05``) passes drc, lvs, routing, the IR drop, every hold item
+and its clock checks, while its setup (-25.3 ps at SS) and signal slew stay
+open. Figures below name their run. The SRAM macro has a typical Liberty view only, and the figures that
 rest on it are marked as estimates.
 
 Outline
@@ -154,30 +156,30 @@ tree drives it. Flat timing then measures both levels together.
      - ``ems_cts_02``
    * - ``core_clk`` insertion from the block's pin, min / mean / max
        (estimate)
-     - 392.8 / 429.7 / 483.5
-     - 257.1 / 280.0 / 338.8
+     - 392.1 / 429.7 / 499.5
+     - 257.1 / 280.0 / 349.9
      - 595 max
-     - ``ems_signoff_04``
+     - ``ems_signoff_05``
    * - ``core_clk`` skew across both levels (estimate)
-     - 90.7
-     - 81.7
+     - 107.3 (over the limit)
+     - 92.8
      - 100
-     - ``ems_signoff_04``
+     - ``ems_signoff_05``
    * - Port registers, farthest from the flat mean (estimate)
-     - -36.9 (over the limit)
-     - +39.6 (over the limit)
+     - +47.0 (over the limit)
+     - +50.7 (over the limit)
      - 35
-     - ``ems_signoff_04``
+     - ``ems_signoff_05``
    * - ``rx_clk`` insertion, worst of eight lanes
      - 221.9
      - 136.1
      - 350
-     - ``ems_signoff_04``
+     - ``ems_signoff_05``
    * - Lane clock-to-data spread, worst of eight lanes
      - 58.8
      - 38.2
      - 60
-     - ``ems_signoff_04``
+     - ``ems_signoff_05``
    * - ``ring_clk`` registers, mean
      - about 140
      - about 78
@@ -265,11 +267,11 @@ chain's ports are timed against the clock it runs on, ``rx_clkK`` for chain
 4K, ``ring_clk`` for chain 39 and ``core_clk`` for the rest.
 
 In run ``ems_signoff_01`` ``hv_data2[150]`` missed its output budget by 15.0 ps
-at SS. In run ``ems_signoff_04`` ``hv_data0[84]`` misses its output budget by
-15.2 ps at SS, one of the 1,465 output endpoints; the output items pass at
-TT and FF. Input paths end at registers and are judged with the block's own
-setup, which misses on 37 endpoints at SS; none of them starts at an input
-port (they start at bank output, queue and partition registers).
+at SS, and in run ``ems_signoff_04`` ``hv_data0[84]`` by 15.2 ps; in run
+``ems_signoff_05`` every output item passes at SS, TT and FF. Input paths end
+at registers and are judged with the block's own setup, which misses on 8
+endpoints at SS; none of them starts at an input port (they start at bank
+output registers).
 
 Resets
 ------
@@ -368,14 +370,14 @@ two levels add.
      - ``ems_port_signoff_01``
    * - Top drop at the bump sites (estimate)
      - 1.5%
-     - 0.89%
-     - 1.05%
-     - ``ems_signoff_04``
+     - 0.887%
+     - 1.054%
+     - ``ems_signoff_05``
    * - Sum of the two levels (estimate)
      - 2.5%
      - 0.99%
      - 1.14%
-     - ``ems_signoff_04``
+     - ``ems_signoff_05``
    * - Power on the workload at SS, whole block (estimate)
      -
      - 185.9 mW

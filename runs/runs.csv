@@ -52,3 +52,7 @@ ems_signoff_03,ems,final,-91.5,-10097.5,-3.7,,0,10700.7,71096,07ef61a
 ems_eco_03,ems,eco_groute,-18.6,-26.2,0.7,0,,10810.3,71652,4bb8596
 ems_eco_03,ems,eco,-62.0,-658.8,-18.5,,0,10810.3,71652,4bb8596
 ems_signoff_04,ems,final,-62.0,-643.9,-16.6,,0,10810.3,71652,4bb8596
+ems_eco_04,ems,eco_post_shift,-62.4,-678.6,2.8,,0,10820.9,71797,5e93b96
+ems_eco_04,ems,eco_post_func_slew_buffers,-494.4,-11194.6,0.0,,0,10838.7,71869,5e93b96
+ems_eco_04,ems,eco_post_func,-25.3,-113.4,0.8,,0,10822.0,71809,54cef20
+ems_signoff_05,ems,final,-25.3,-113.4,1.6,,0,10822.0,71809,54cef20
