@@ -196,30 +196,31 @@ cycle. The traffic manager holds at most 16 notices per port that it has sent
 and that have not been released, and the lane's FIFO into ``core_clk`` is 16
 deep, so it cannot overflow in legal operation. A notice that arrives with the
 FIFO full breaks that rule. It is dropped, is never released, increments
-``CNT_OVERFLOW`` and sets the port's bit in ``STICKY_OVERFLOW``. Only a core
-reset clears the sticky bit and brings the traffic manager's count back in
-step.
+``CNT_OVERFLOW`` and sets the port's bit in ``STICKY_OVERFLOW``. A framing
+error that meets a full FIFO is dropped in the same way and counted in
+``CNT_OVERFLOW``, not in ``CNT_FRAMING``. Only a core reset clears the sticky
+bit and brings the traffic manager's count back in step.
 
 Handle release
 --------------
 
 ``rel_validK`` is high for one cycle with the released handle on
 ``rel_handleK``. Every notice whose rising beat is taken is released exactly
-once. A notice is released once its context has been read and checked, before
-its header vector leaves. Releases of different notices may come in any order,
-because reads are granted out of order across banks. A framing error is
-released when it leaves the lane FIFO. At most one handle is released per cycle
-on each port.
+once. A notice is released once its context has been read and checked, at an
+earlier ``core_clk`` edge than the transfer of its header vector. Releases of
+different notices may come in any order, because reads are granted out of order
+across banks. A framing error is released when it leaves the lane FIFO. At most
+one handle is released per cycle on each port.
 
 Header vectors
 --------------
 
 Header vectors of port K leave on ``hv_validK``/``hv_dataK`` with
 ``hv_readyK`` in the order in which the port received its notices, skipping
-framing errors and dropped notices. ``hv_dataK`` holds its value while
-``hv_validK`` is high and ``hv_readyK`` is low. Each port sustains one header
-vector every two core cycles with ``hv_ready`` high, all ports and all write
-ports loaded.
+framing errors and dropped notices. ``hv_validK`` stays high until the transfer
+(or a core reset), and ``hv_dataK`` holds its value while ``hv_validK`` is high
+and ``hv_readyK`` is low. Each port sustains one header vector every two core
+cycles with ``hv_ready`` high, all ports and all write ports loaded.
 
 Container ``c`` (0 to 4) is ``hv_data[32c+31:32c]``. Each container takes one
 32-bit source word, chosen by the port's packer map in ``PORT_CFG``. Bit 31 of
@@ -299,18 +300,25 @@ unchanged.
      - Register address
 
 Every word that the node does not take reaches ``ring_out`` unchanged exactly
-two ``ring_clk`` cycles after it arrived. The node takes a read or write request
-frame with node number 1 when it has no access in progress, and leaves two idle
-words in its place. It carries out one access at a time in ``core_clk``. It then
-sends a response frame with the same node number and address, operation 2 with
-the read data, or operation 3 with the written data, in the first two
-consecutive idle output words after the access has completed. A request frame
-for node 1 that arrives while an access is in progress is passed on unchanged,
-so the master sees its own request come back and repeats it. Accesses are
-carried out in the order in which the node takes them.
+two ``ring_clk`` cycles after it arrived. A word sampled from ``ring_in`` at one
+``ring_clk`` edge is driven on ``ring_out`` at the next.
+
+The node takes a read or write request frame with node number 1 when it has no
+access in progress, and leaves two idle words in its place. It carries out one
+access at a time in ``core_clk``, and each access completes within 10
+``ring_clk`` cycles of its take. It then sends a response frame with the same
+node number and address, operation 2 with the read data, or operation 3 with
+the request's data word, in the first two consecutive idle output words after
+the access has completed. A request frame for node 1 that arrives while an
+access is in progress is passed on unchanged, so the master sees its own
+request come back and repeats it. An access is in progress from the take of its
+request until two ``ring_clk`` cycles after the data word of its response has
+left, and a request that arrives later is taken. Accesses are carried out in
+the order in which the node takes them.
 
 An access that the node takes while the core is in reset is carried out once
-the core leaves reset.
+the core leaves reset. It completes within 10 ``ring_clk`` cycles of the eighth
+``core_clk`` edge after ``core_rst_n`` rises.
 
 Registers
 ---------
@@ -339,14 +347,16 @@ once they reach it, and cleared by any write.
      - read/write
      - 0
      - ``[6:0]`` first bit, ``[7]`` first enable, ``[14:8]`` second bit,
-       ``[15]`` second enable. The first write on port P to reach the encoder
-       after the register write has taken effect has the enabled bits of its
-       128-bit stored word inverted (bits 0 to 119 are the context, 120 to
-       127 the check bits). The register then clears itself. A write
-       presented after the acknowledgement always qualifies. One presented
-       while the register access is in progress may take the injection, so a
-       sender that needs a known target leaves the port idle until the
-       acknowledgement.
+       ``[15]`` second enable. Other bits read as zero. The first write on
+       port P to reach the encoder after the register write has taken effect
+       has the enabled bits of its 128-bit stored word inverted (bits 0 to 119
+       are the context, 120 to 127 the check bits). When both fields name one
+       bit, it is inverted once. A foreign write does not take the injection.
+       The register then clears itself. A value with neither enable set
+       injects nothing and is kept. A write presented after the
+       acknowledgement always qualifies. One presented while the register
+       access is in progress may take the injection, so a sender that needs a
+       known target leaves the port idle until the acknowledgement.
    * - ``0x10 + P``
      - ``CNT_FOREIGN`` P
      - read, write clears
@@ -390,11 +400,12 @@ The reset value of ``PORT_CFG`` enables the port with the identity map
 Resets
 ------
 
-Each reset input is asynchronous and active low. Every clock keeps running while
-a reset is asserted, for at least four of its cycles. The first cycle in which a
-port accepts transfers is the fourth rising edge of its clock after the reset
-inputs behind it have risen. Before that a transfer may be lost, so senders
-wait.
+Each reset input is asynchronous and active low. A reset sets the valid outputs
+of its domain low at the first rising edge of its clock after it falls. Every
+clock keeps running while a reset is asserted, for at least four of its cycles.
+The first cycle in which a port accepts transfers is the fourth rising edge of
+its clock after the reset inputs behind it have risen. Before that a transfer
+may be lost, so senders wait.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +421,9 @@ wait.
        so a handle written within three cycles before the reset must be
        written again before its next notice. Words already in the banks are
        kept. Writes and notices are not accepted while it is asserted, and
-       outputs hold ``rel_valid``, ``hv_valid`` low.
+       outputs hold ``rel_valid``, ``hv_valid`` low. A ring access in
+       progress when it falls is answered. If it is a write, it may take
+       effect before the reset, which then clears it, or after the reset.
      - Writes at the fourth ``core_clk`` edge, notices at the fourth
        ``rx_clk`` rising edge.
    * - ``rx_rst_nK``

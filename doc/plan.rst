@@ -901,9 +901,23 @@ Verification
 One self-checking top-level testbench, written from this plan and the interface
 by someone other than the RTL's author, serves both levels. Each run is chosen
 with ``+test=NAME``. The throughput figure ``cycles_per_vector`` is taken on each
-port as the core cycles between the first and the last header vector of the
-measurement window, divided by the number of vectors less one. The worst port
-counts, and the goal is 2.0 at most.
+port over a window of 4,000 header vectors (``+window=N`` changes it). The
+``workload`` and ``random_handles`` runs clock the lanes at 1651 ps, 0.94%
+faster than two core cycles, so that the traffic manager's credit and not the
+lane paces the port. A port's window opens once the credit paces its lane, with
+the first vector that leaves 64 core cycles or more after its traffic manager
+first waits for credit. In the bench, a port whose traffic manager never waits
+opens its window at core cycle 1,200.
+
+Vectors leave in notice order, so their times carry the spread of the read
+latency, and from a cold start a port's vectors fall a few cycles further
+behind over the first few hundred while it builds its read backlog. To keep
+that out of the figure, each end of the window is taken at the vector that left
+least late against a two-cycle grid (its core cycle less twice its index) among
+the first or the last 50 vectors of the window. The figure is the core cycles
+between the two ends divided by the difference of their indices, so a return
+slot lost inside the window adds two cycles. The worst port counts, and the
+goal is 2.0 at most.
 
 .. list-table::
    :header-rows: 1
@@ -1004,8 +1018,9 @@ value names the run under ``runs/`` that made it.
      - ``ems_allocation_01`` (probe)
    * - ``cycles_per_vector``
      - 2.0 at most
-     - 2.0000 in-order and random
-     - bench ``workload``, ``random_handles``
+     - 2.0000 in-order and random (bench), 2.0003 on probe seed 26 with
+       random handles
+     - bench ``workload``, ``random_handles``; probe
    * - ``CONTEXT_DEPTH``
      - 12
      - 14 (bound 13 from the probe before the nominee register, 14 after)

@@ -65,8 +65,8 @@ figure here comes from a clean checkout's `make signoff`.
 | Detailed routing of `ems` | no violation | **0** after the router's ninth pass (`ems_route_10`); the functional ECO's full route with its second repair: **0** after the tenth pass (37,953 after the first, 66 min); the three ECO rounds on that route, each routing the nets it changed: **0** after six, six and seven passes; sign-off's routing, drc and lvs checks pass on it | `ems_route_10`, 4de3a34; `ems_eco_06`, `ems_signoff_07` (partial), 35bdcc7 |
 | `core_clk` at SS and FF, `ems` routed and extracted | slack >= 0 | after ECO 06, extracted: **setup +9.9 ps at SS**, hold +5.2 ps at FF, +21.5 ps at SS; shift-mode hold +2.6 ps at FF; sign-off's slack check passes every item (run by `--only`); flat timing of the same views: **-6.4 ps at SS** from the input `hv_ready0` to the enable of `u_port0`'s output clock gate, which the top alone does not see; FF passes | `ems_eco_06`, `ems_signoff_07` (partial), 35bdcc7 |
 | Electrical, `ems` | within Liberty and SDC limits | sign-off after ECO 06: **44 pins** over the 320 ps slew limit at SS (worst 436.8 ps), 32 at TT, 39 at FF (ECO 05: 124, worst 748.9 ps) | `ems_signoff_07` (partial), 35bdcc7 |
-| Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000 | bench `workload`, 724f9b4 |
-| Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003**, and 7 of seeds 1 to 300 lose one slot (a listed miss) | bench `random_handles` and probe, 724f9b4; `ems_probe_01` |
+| Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000, worst port, with handles in order, the lanes at 1651 ps, all four write ports at one write per cycle and `hv_ready` high, over a window of 4,000 vectors placed and ended as in *Rugao-EMS plan*, section Verification | bench `workload`, 724f9b4 |
+| Throughput, random handles | <= 2.0 cycles per vector | 2.0000 (bench seed 1); probe seeds 1 to 45 give 2.0000 except **seed 26, 2.0003**, and 7 of seeds 1 to 300 lose one slot (a listed miss). All with random handles, the lanes at 1651 ps, all four write ports at one write per cycle and `hv_ready` high, worst port over a window of 4,000 vectors placed and ended as in *Rugao-EMS plan*, section Verification | bench `random_handles` and probe, 724f9b4; `ems_probe_01` |
 | Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register | probe `isolated`, 724f9b4 |
 | Lane clock-to-data spread | <= 60 ps | 58.7 ps at SS, worst of eight lanes, flat on the routed top from its hand-off views (lane report) | `ems_signoff_07`, 35bdcc7 |
 | Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass at SS and FF in the lane report: setup +83.9 ps worst (SS); the depth-based derate and what it leaves uncovered per lane are in the report | `ems_signoff_07`, 35bdcc7 |
