@@ -312,9 +312,9 @@ the request's data word, in the first two consecutive idle output words after
 the access has completed. A request frame for node 1 that arrives while an
 access is in progress is passed on unchanged, so the master sees its own
 request come back and repeats it. An access is in progress from the take of its
-request until two ``ring_clk`` cycles after the data word of its response has
-left, and a request that arrives later is taken. Accesses are carried out in
-the order in which the node takes them.
+request until the ``ring_clk`` edge at which the node drives the data word of
+its response, and a request that arrives at that edge or later is taken.
+Accesses are carried out in the order in which the node takes them.
 
 An access that the node takes while the core is in reset is carried out once
 the core leaves reset. It completes within 10 ``ring_clk`` cycles of the eighth

@@ -147,7 +147,8 @@ class Block:
             self.foreign[port] = self._count(self.foreign[port])
             return False
         flipped = inject_bits(self.inject[port])
-        self.inject[port] = 0
+        if flipped:
+            self.inject[port] = 0
         self.stored[handle] = (context, flipped)
         return True
 

@@ -79,6 +79,7 @@ module ems_port #(
     wire [159:0] vector;
 
     reg  [14:0]  port_map;
+    reg  [14:0]  packer_map;
     reg          port_enable;
 
     // Clocks and resets
@@ -222,10 +223,14 @@ module ems_port #(
 
     // Port configuration
     // PORT_CFG changes take effect well within the 16 cycles allowed, so the
-    // fields are registered here and leave the top's timing alone.
+    // fields are registered here and leave the top's timing alone. The context
+    // buffer applies the enable as it loads the retire register, and the packer
+    // works on that register a cycle later, so the packer's map is delayed by a
+    // cycle to keep both fields of one setting on each vector.
     always @(posedge core_clk) begin
         port_map <= cfg_map;
         port_enable <= cfg_enable;
+        packer_map <= port_map;
     end
 
     // Packer and header output
@@ -233,7 +238,7 @@ module ems_port #(
         .context_word (retire_context),
         .notice       (retire_notice),
         .error        (retire_error),
-        .map          (port_map),
+        .map          (packer_map),
         .vector       (vector)
     );
 

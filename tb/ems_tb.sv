@@ -242,6 +242,7 @@ module ems_tb;
   bit [63:0]  nt_notice [PORTS][NOTICE_SLOTS];
   bit [159:0] nt_vector [PORTS][NOTICE_SLOTS];
   bit [159:0] nt_other [PORTS][NOTICE_SLOTS];
+  bit [119:0] nt_context [PORTS][NOTICE_SLOTS];
   bit         nt_rising [PORTS][NOTICE_SLOTS];
   bit         nt_falling [PORTS][NOTICE_SLOTS];
   bit         nt_expect_vector [PORTS][NOTICE_SLOTS];
@@ -353,6 +354,29 @@ module ems_tb;
   longint     late_edge [WRITE_PORTS];
   bit [119:0] late_context [WRITE_PORTS];
 
+  // A PORT_CFG change in progress on each port. A vector of a notice whose rising edge came before
+  // the acknowledgement may carry either setting until the change must have applied, but once one
+  // carries the new setting every later one does.
+  bit         cfg_open [PORTS];
+  int         cfg_access [PORTS];
+  bit [31:0]  cfg_old [PORTS];
+  bit [31:0]  cfg_new [PORTS];
+  longint     cfg_ack_ps [PORTS];
+  longint     cfg_due_cycle [PORTS];
+  bit         cfg_held [PORTS];
+  int         cfg_ready_run [PORTS];
+  int         cfg_floor [PORTS];
+  longint     cfg_last_ack_ps [PORTS];
+  longint     cfg_seen_cycle [PORTS];
+  longint     cfg_last_old [PORTS];
+
+  // Disabling writes under traffic
+  int         disables;
+  int         disables_met;
+  int         window_vectors [PORTS];
+  longint     last_old_low;
+  longint     last_old_high;
+
   // Register ring
   bit         tx_valid [TX_SLOTS];
   bit [31:0]  tx_data [TX_SLOTS];
@@ -375,6 +399,9 @@ module ems_tb;
   int         response_phase;
   longint     last_response_slot;
   int         ring_accesses_done;
+  int         requests_after_response [4];
+  longint     taken_slot;
+  bit         response_late;
 
   // Script
   logic [511:0] script [SCRIPT_LINES];
@@ -423,10 +450,10 @@ module ems_tb;
     return {draw(15)[23:0], draw(15), draw(15), draw(15)};
   endfunction
 
-  function automatic void seed_streams();
+  function automatic void seed_streams(int base);
     longint unsigned z;
     for (int stream = 0; stream < 32; stream++) begin
-      z = 64'h9E37_79B9_7F4A_7C15 * longint'(seed * 32 + stream + 1);
+      z = 64'h9E37_79B9_7F4A_7C15 * longint'(base * 32 + stream + 1);
       z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
       z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
       random_state[stream] = z ^ (z >> 31) | 64'h1;
@@ -608,6 +635,7 @@ module ems_tb;
     nt_notice[k][s] = notice;
     nt_vector[k][s] = '0;
     nt_other[k][s] = '0;
+    nt_context[k][s] = '0;
     nt_rising[k][s] = rising;
     nt_falling[k][s] = falling;
     nt_expect_release[k][s] = rising;
@@ -679,7 +707,8 @@ module ems_tb;
     bit [11:0] h;
     h = nt_notice[k][s][11:0];
     if (nt_computed[k][s]) begin
-      nt_vector[k][s] = pack(model_cfg[k], context_at(h, rise), nt_notice[k][s]);
+      nt_context[k][s] = context_at(h, rise);
+      nt_vector[k][s] = pack(model_cfg[k], nt_context[k][s], nt_notice[k][s]);
       nt_expect_vector[k][s] = nt_rising[k][s] && nt_falling[k][s] && model_cfg[k][16];
     end
     if (dropped) begin
@@ -915,11 +944,11 @@ module ems_tb;
     wr_context[p] = wt_context[p][s];
     wt_presented_ps[p][s] = edge_ps;
     port_next[p] = s + 1;
-    model_inject[p] = '0;
     if (h[11:10] != p[1:0]) begin
       model_foreign[p]++;
       return;
     end
+    if (model_inject[p][7] || model_inject[p][15]) model_inject[p] = '0;
     handle_previous[h] = handle_context[h];
     handle_context[h] = wt_context[p][s];
     handle_written_ps[h] = edge_ps;
@@ -983,6 +1012,191 @@ module ems_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // PORT_CFG changes
+
+  function automatic bit awaits_vector(int k, int s);
+    return nt_rising[k][s] && nt_falling[k][s] && !nt_dropped[k][s] && !nt_lost[k][s] && !nt_vector_done[k][s];
+  endfunction
+
+  // A notice sent before the acknowledgement may be packed before or after the write takes effect.
+  function automatic bit undecided(int k, int s);
+    return cfg_open[k] && nt_computed[k][s] && awaits_vector(k, s) && s >= cfg_floor[k]
+           && (cfg_ack_ps[k] == 0 || nt_sent_ps[k][s] < cfg_ack_ps[k]);
+  endfunction
+
+  function automatic int first_unresolved(int k);
+    return vector_next[k] > cfg_floor[k] ? vector_next[k] : cfg_floor[k];
+  endfunction
+
+  function automatic bit [159:0] packed_with(bit [31:0] cfg, int k, int s);
+    return pack(cfg, nt_context[k][s], nt_notice[k][s]);
+  endfunction
+
+  function automatic void apply_new(int k, int first);
+    for (int s = first; s < lane_sent[k]; s++) begin
+      if (nt_computed[k][s] && awaits_vector(k, s)) begin
+        nt_vector[k][s] = packed_with(cfg_new[k], k, s);
+        nt_expect_vector[k][s] = cfg_new[k][16];
+      end
+    end
+  endfunction
+
+  // With hv_ready low at some point during the change, the bound starts from the sixteenth cycle
+  // in a row with hv_ready high, since up to four vectors packed before it may still wait.
+  function automatic bit cfg_due(int k, longint transfer_cycle);
+    if (cfg_ack_ps[k] == 0 || transfer_cycle < cfg_due_cycle[k]) return 1'b0;
+    return !cfg_held[k] || cfg_ready_run[k] >= 16;
+  endfunction
+
+  // The node took a write to PORT_CFG k. Only a change between two disabled settings can follow one
+  // that has not yet been seen to apply, since the bench cannot place vectors across three settings.
+  function automatic void cfg_begin(int k, int id);
+    if (cfg_open[k] && (cfg_old[k][16] || cfg_new[k][16])) begin
+      error($sformatf("bench: PORT_CFG %0d written again before its change to %08h was seen to apply", k, cfg_new[k]));
+    end
+    cfg_old[k] = cfg_open[k] ? cfg_new[k] : model_cfg[k];
+    cfg_new[k] = access_data[id] & 32'h0001_7FFF;
+    cfg_open[k] = 1'b1;
+    cfg_access[k] = id;
+    cfg_ack_ps[k] = 0;
+    cfg_held[k] = 1'b0;
+    cfg_ready_run[k] = 0;
+    cfg_seen_cycle[k] = core_cycle;
+    cfg_last_old[k] = -1;
+  endfunction
+
+  // Notices whose rising edge comes after the acknowledgement are packed with the new setting.
+  function automatic void cfg_acknowledged(int k, int id);
+    int first;
+    model_cfg[k] = access_data[id] & 32'h0001_7FFF;
+    cfg_last_ack_ps[k] = $time;
+    if (!cfg_open[k] || cfg_access[k] != id) return;
+    cfg_ack_ps[k] = $time;
+    cfg_due_cycle[k] = core_edge_after($time) + 16;
+    first = lane_sent[k];
+    while (first > 0 && nt_sent_ps[k][first - 1] >= $time) first--;
+    apply_new(k, first);
+  endfunction
+
+  function automatic void cfg_close(int k);
+    if (cfg_old[k][16] && !cfg_new[k][16] && cfg_last_old[k] >= 0) begin
+      if (disables_met == 0 || cfg_last_old[k] < last_old_low) last_old_low = cfg_last_old[k];
+      if (disables_met == 0 || cfg_last_old[k] > last_old_high) last_old_high = cfg_last_old[k];
+      disables_met++;
+    end
+    cfg_open[k] = 1'b0;
+  endfunction
+
+  function automatic void cfg_switch(int k, int s);
+    model_cfg[k] = cfg_new[k];
+    apply_new(k, s + 1);
+    cfg_floor[k] = s + 1;
+    cfg_open[k] = 1'b0;
+  endfunction
+
+  // The change is over once no undecided notice is left, or once it must have applied. A port
+  // that was disabled shows the change only with its next vector.
+  function automatic void cfg_step(int k);
+    bit waiting;
+    if (!cfg_open[k]) return;
+    if (hv_ready[k]) begin
+      cfg_ready_run[k]++;
+    end else begin
+      cfg_held[k] = 1'b1;
+      cfg_ready_run[k] = 0;
+    end
+    if (cfg_ack_ps[k] == 0) return;
+    waiting = 1'b0;
+    for (int s = first_unresolved(k); s < lane_sent[k] && !waiting; s++) waiting = undecided(k, s);
+    if (!waiting) begin
+      cfg_close(k);
+    end else if (cfg_old[k][16] && cfg_due(k, core_cycle + 1)) begin
+      apply_new(k, first_unresolved(k));
+      cfg_close(k);
+    end
+  endfunction
+
+  function automatic void count_disabling(int k);
+    window_vectors[k]++;
+    cfg_last_old[k] = core_cycle + 1 - cfg_seen_cycle[k];
+  endfunction
+
+  // A header vector that leaves while a PORT_CFG change may still be applying
+  function automatic void vector_during_change(int k, bit [159:0] data);
+    int s;
+    bit due;
+    bit [159:0] old_vector;
+    bit [159:0] new_vector;
+    due = cfg_due(k, core_cycle + 1);
+
+    // Port disabled before the change. The first vector marks where the new setting starts, and
+    // the notices ahead of it were packed while the port was disabled.
+    if (!cfg_old[k][16]) begin
+      for (s = first_unresolved(k); s < lane_sent[k]; s++) begin
+        if (!awaits_vector(k, s)) continue;
+        if (undecided(k, s)) begin
+          if (cfg_new[k][16] && data == packed_with(cfg_new[k], k, s)) begin
+            cfg_switch(k, s);
+            vector_done(k, s);
+            return;
+          end
+        end else if (nt_expect_vector[k][s]) begin
+          if (!expected_vector(k, s, data)) break;
+          cfg_switch(k, s);
+          vector_done(k, s);
+          return;
+        end
+      end
+      if (!cfg_new[k][16]) begin
+        error($sformatf("port %0d sent a header vector while PORT_CFG disabled it (%08h, then %08h): %040h", k, cfg_old[k], cfg_new[k], data));
+      end else begin
+        error($sformatf("port %0d: header vector %040h is not that of a waiting notice packed with PORT_CFG %08h, which enabled the port",
+                        k, data, cfg_new[k]));
+      end
+      return;
+    end
+
+    // Port enabled before the change
+    s = vector_next[k];
+    while (s < lane_sent[k] && !(awaits_vector(k, s) && nt_expect_vector[k][s])) s++;
+    if (s >= lane_sent[k]) begin
+      error($sformatf("port %0d sent a header vector with no notice waiting for one while PORT_CFG changed from %08h to %08h: %040h",
+                      k, cfg_old[k], cfg_new[k], data));
+      return;
+    end
+    if (!undecided(k, s)) begin
+      if (!expected_vector(k, s, data)) vector_mismatch(k, s, data);
+      else if (nt_computed[k][s]) cfg_switch(k, s);
+      vector_done(k, s);
+      return;
+    end
+    old_vector = packed_with(cfg_old[k], k, s);
+    new_vector = packed_with(cfg_new[k], k, s);
+    if (data == old_vector && !due) begin
+      if (!cfg_new[k][16]) count_disabling(k);
+      vector_done(k, s);
+      return;
+    end
+    if (data == new_vector && cfg_new[k][16]) begin
+      cfg_switch(k, s);
+      vector_done(k, s);
+      return;
+    end
+    if (data == old_vector) begin
+      error($sformatf("port %0d: header vector of notice %0d (handle %03h) left %0d cycles after the acknowledgement of PORT_CFG %08h and still carries the earlier setting %08h",
+                      k, s, nt_notice[k][s][11:0], core_cycle + 1 - core_edge_after(cfg_ack_ps[k]), cfg_new[k], cfg_old[k]));
+    end else if (data == new_vector) begin
+      error($sformatf("port %0d: header vector of notice %0d (handle %03h) left while PORT_CFG %08h was applied and is packed with its map, but that write disables the port, so only %040h with the earlier map may leave",
+                      k, s, nt_notice[k][s][11:0], cfg_new[k], old_vector));
+    end else begin
+      error($sformatf("port %0d: header vector of notice %0d (handle %03h) is %040h, expected %040h with PORT_CFG %08h%s",
+                      k, s, nt_notice[k][s][11:0], data, old_vector, cfg_old[k],
+                      cfg_new[k][16] ? $sformatf(" or %040h with %08h", new_vector, cfg_new[k]) : ""));
+    end
+    vector_done(k, s);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Releases and header vectors
 
   function automatic void advance_release_low(int k);
@@ -1019,32 +1233,54 @@ module ems_tb;
     advance_release_low(k);
   endfunction
 
-  function automatic void vector_seen(int k, bit [159:0] data);
-    int s;
-    while (vector_next[k] < lane_sent[k]
-           && (!nt_expect_vector[k][vector_next[k]] || nt_lost[k][vector_next[k]] || nt_vector_done[k][vector_next[k]])) begin
-      vector_next[k]++;
-    end
-    if (vector_next[k] >= lane_sent[k]) begin
-      error($sformatf("port %0d sent a header vector with no notice waiting for one: %040h", k, data));
-      return;
-    end
-    s = vector_next[k];
+  function automatic bit expected_vector(int k, int s, bit [159:0] data);
+    return data == nt_vector[k][s] || (nt_has_other[k][s] && data == nt_other[k][s]);
+  endfunction
+
+  function automatic void vector_mismatch(int k, int s, bit [159:0] data);
+    error($sformatf("port %0d: header vector of notice %0d (handle %03h) is %040h, expected %040h%s",
+                    k, s, nt_notice[k][s][11:0], data, nt_vector[k][s],
+                    nt_has_other[k][s] ? $sformatf(" or %040h", nt_other[k][s]) : ""));
+  endfunction
+
+  // A release and a transfer sampled together share a core_clk edge.
+  function automatic void vector_done(int k, int s);
     if (!nt_released[k][s]) begin
       error($sformatf("port %0d: header vector of handle %03h left before its release", k, nt_notice[k][s][11:0]));
-    end
-    if (data != nt_vector[k][s] && !(nt_has_other[k][s] && data == nt_other[k][s])) begin
-      error($sformatf("port %0d: header vector of notice %0d (handle %03h) is %040h, expected %040h%s",
-                      k, s, nt_notice[k][s][11:0], data, nt_vector[k][s],
-                      nt_has_other[k][s] ? $sformatf(" or %040h", nt_other[k][s]) : ""));
+    end else if (nt_release_cycle[k][s] >= core_cycle) begin
+      error($sformatf("port %0d: header vector of handle %03h left at the core_clk edge of its release", k, nt_notice[k][s][11:0]));
     end
     nt_vector_done[k][s] = 1'b1;
-    vector_next[k]++;
+    vector_next[k] = s + 1;
     vectors_checked++;
     if (vector_count[k] < NOTICE_SLOTS) begin
       vector_cycle[k][vector_count[k]] = core_cycle + 1;
       vector_count[k]++;
     end
+  endfunction
+
+  function automatic void vector_seen(int k, bit [159:0] data);
+    int s;
+    if (cfg_open[k]) begin
+      vector_during_change(k, data);
+      return;
+    end
+    while (vector_next[k] < lane_sent[k]
+           && (!nt_expect_vector[k][vector_next[k]] || nt_lost[k][vector_next[k]] || nt_vector_done[k][vector_next[k]])) begin
+      vector_next[k]++;
+    end
+    if (vector_next[k] >= lane_sent[k]) begin
+      if (!model_cfg[k][16]) begin
+        error($sformatf("port %0d sent a header vector %0d cycles after the acknowledgement of PORT_CFG %08h, which disabled it: %040h",
+                        k, core_cycle + 1 - core_edge_after(cfg_last_ack_ps[k]), model_cfg[k], data));
+      end else begin
+        error($sformatf("port %0d sent a header vector with no notice waiting for one: %040h", k, data));
+      end
+      return;
+    end
+    s = vector_next[k];
+    if (!expected_vector(k, s, data)) vector_mismatch(k, s, data);
+    vector_done(k, s);
   endfunction
 
   // Everything that was in flight when the core reset acted is lost.
@@ -1061,6 +1297,8 @@ module ems_tb;
       force_next[k] = 1'b0;
       advance_release_low(k);
       model_cfg[k] = PORT_CFG_RESET;
+      cfg_open[k] = 1'b0;
+      cfg_floor[k] = lane_sent[k];
       model_framing[k] = 0;
       model_framing_sent[k] = 0;
       model_lone[k] = 0;
@@ -1155,6 +1393,10 @@ module ems_tb;
       end
     end
 
+    for (int k = 0; k < PORTS; k++) begin
+      cfg_step(k);
+    end
+
     for (int p = 0; p < WRITE_PORTS; p++) begin
       port_step(p, core_cycle + 1);
     end
@@ -1205,9 +1447,15 @@ module ems_tb;
       if (history_role[i] == ROLE_HEADER) access_state[history_access[i]] = ACCESS_LOST;
       history_role[i] = ROLE_NONE;
     end
+
+    // Idle words from the first ring_clk edge after the fall
+    for (longint slot = ring_edge_after(ring_fall_ps) - 1; slot <= ring_cycle + 1; slot++) begin
+      if (slot >= 0) history_role[int'(slot % HISTORY)] = ROLE_RESET;
+    end
     if (ring_taken >= 0) access_state[ring_taken] = ACCESS_LOST;
     ring_taken = -1;
     response_phase = 0;
+    last_response_slot = -100;
   endfunction
 
   function automatic void ring_observe(longint s);
@@ -1217,6 +1465,7 @@ module ems_tb;
     int index;
     int id;
     bit [31:0] header;
+    longint after_response;
     out_valid = ring_out_valid;
     out_data = ring_out_data;
     slot = s - 2;
@@ -1236,12 +1485,16 @@ module ems_tb;
                           history_word[index], out_valid, out_data));
         end
       end
+      // An access ends at the edge that drives the data word of its response, so a header that
+      // arrives on that edge or later must be taken.
       ROLE_HEADER: begin
         id = history_access[index];
+        after_response = slot - last_response_slot - 1;
+        if (ring_taken < 0 && after_response >= 0 && after_response < 4) requests_after_response[after_response]++;
         if (out_valid && out_data == history_word[index]) begin
           history_role[(index + 1) % HISTORY] = ROLE_PASS;
           access_state[id] = ACCESS_BOUNCED;
-          if (ring_taken < 0 && slot > last_response_slot + 3) begin
+          if (ring_taken < 0 && after_response >= 0) begin
             error($sformatf("ring: idle node passed on its own request for address %04h", access_address[id]));
           end
         end else if (!out_valid) begin
@@ -1249,9 +1502,15 @@ module ems_tb;
           if (ring_taken >= 0) begin
             error($sformatf("ring: node took a request for %04h while an access was in progress", access_address[id]));
             access_state[ring_taken] = ACCESS_LOST;
+          end else if (after_response < 0) begin
+            error($sformatf("ring: node took a request for %04h that arrived %0d ring_clk cycles after the data word of the last response left, while that access was still in progress",
+                            access_address[id], after_response));
           end
           ring_taken = id;
+          taken_slot = slot;
+          response_late = 1'b0;
           access_state[id] = ACCESS_TAKEN;
+          if (access_write[id] && access_address[id] < 16'h08) cfg_begin(int'(access_address[id]), id);
         end else begin
           error($sformatf("ring: word %08h left in place of request header %08h", out_data, history_word[index]));
         end
@@ -1278,6 +1537,8 @@ module ems_tb;
             end
             access_result[id] = out_data;
             access_state[id] = ACCESS_DONE;
+            if (access_write[id] && access_address[id] < 16'h08) cfg_acknowledged(int'(access_address[id]), id);
+            if (access_write[id]) register_written(access_address[id], access_data[id]);
             ring_accesses_done++;
             ring_taken = -1;
             response_phase = 0;
@@ -1286,10 +1547,30 @@ module ems_tb;
         end else if (response_phase != 0) begin
           error("ring: response frame split by an idle word");
           response_phase = 0;
+        end else if (ring_taken >= 0 && !response_late && history_role[int'((slot - 1) % HISTORY)] == ROLE_IDLE
+                     && response_due(slot - 1)) begin
+          error($sformatf("ring: no response for %04h in the first two idle words after the access had to complete",
+                          access_address[ring_taken]));
+          response_late = 1'b1;
         end
       end
       default: ;
     endcase
+  endfunction
+
+  // The access is taken at the latest with its data word, one ring_clk edge after its header, and
+  // completes 10 cycles later. One that a core reset meets completes 10 cycles after the eighth
+  // core_clk edge after the rise.
+  function automatic bit response_due(longint first_idle);
+    longint complete;
+    longint after_reset;
+    if (core_in_reset) return 1'b0;
+    complete = taken_slot + 11;
+    if (core_rise_ps > ring_edge(taken_slot)) begin
+      after_reset = ring_edge_after(core_edge(core_edge_after(core_rise_ps) + 7)) + 9;
+      if (after_reset > complete) complete = after_reset;
+    end
+    return first_idle >= complete;
   endfunction
 
   function automatic void ring_drive(longint s);
@@ -1359,8 +1640,6 @@ module ems_tb;
     bit done;
     ring_access(1'b1, address, data, 1'b0, '0, result, done);
     if (!done) error($sformatf("ring: write of %04h was lost", address));
-    if (done && address < 16'h08) model_cfg[address] = data & 32'h0001_7FFF;
-    if (done && address >= INJECT && address < INJECT + 4) model_inject[address - INJECT] = {16'h0, data[15:0]};
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1580,6 +1859,34 @@ module ems_tb;
     if (!done) error($sformatf("ring: repeated write of %04h was lost", second_address));
   endtask
 
+  // A read follows another after a gap of idle words. The gap grows by one word in each trial,
+  // which moves the second read from before the first one's response to well after it.
+  task automatic requests_behind_response();
+    int first;
+    int second;
+    int waited;
+    phase++;
+    for (int gap = 0; gap < 14; gap++) begin
+      first = new_access(1'b0, PORT_CFG + gap % PORTS, '0, 1'b1, model_cfg[gap % PORTS]);
+      second = new_access(1'b0, PORT_CFG + (gap + 1) % PORTS, '0, 1'b1, model_cfg[(gap + 1) % PORTS]);
+      push_request(first);
+      for (int i = 0; i < gap; i++) push_word(1'b0, draw(13), ROLE_IDLE, -1);
+      push_request(second);
+      waited = 0;
+      while (access_state[first] != ACCESS_DONE || access_state[second] == ACCESS_QUEUED || access_state[second] == ACCESS_TAKEN) begin
+        @(negedge ring_clk);
+        waited++;
+        if (waited > 200) give_up("ring: two reads with a gap between them were not answered");
+      end
+      repeat (4) @(negedge ring_clk);
+    end
+    $display("requests that arrived 0, 1, 2 and 3 ring_clk cycles after the data word of a response left: %0d, %0d, %0d and %0d",
+             requests_after_response[0], requests_after_response[1], requests_after_response[2], requests_after_response[3]);
+    for (int i = 0; i < 4; i++) begin
+      if (requests_after_response[i] == 0) error($sformatf("no request arrived %0d ring_clk cycles after the data word of a response left", i));
+    end
+  endtask
+
   // With the lane's header vectors held, wait until its credit is spent and the port is quiet, then break the credit rule once.
   task automatic overflow(int k);
     int waited;
@@ -1609,6 +1916,19 @@ module ems_tb;
 
   function automatic bit [31:0] saturate(int count);
     return count > 65535 ? 32'd65535 : count;
+  endfunction
+
+  // A counter write clears the modelled count at the acknowledgement. This is exact only while no
+  // event of that counter is in flight, as in every run that writes one.
+  function automatic void register_written(bit [15:0] address, bit [31:0] data);
+    if (address >= INJECT && address < INJECT + 4) model_inject[address - INJECT] = {16'h0, data[15:0]};
+    if (address >= CNT_FOREIGN && address < CNT_FOREIGN + 4) model_foreign[address - CNT_FOREIGN] = 0;
+    if (address >= CNT_FRAMING && address < CNT_FRAMING + 8) begin
+      model_framing[address - CNT_FRAMING] = 0;
+      model_framing_sent[address - CNT_FRAMING] = 0;
+    end
+    if (address >= CNT_LONE && address < CNT_LONE + 8) model_lone[address - CNT_LONE] = 0;
+    if (address >= CNT_OVERFLOW && address < CNT_OVERFLOW + 8) model_overflow[address - CNT_OVERFLOW] = 0;
   endfunction
 
   // A framing error still in its lane's FIFO may or may not be counted yet.
@@ -2694,6 +3014,111 @@ module ems_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Port disable under full traffic
+  // Every disabling write also moves each container's select away from the reset map, so that a
+  // vector packed with the new map cannot pass for one packed with the earlier map.
+  localparam int DISABLE_ROUNDS = 6;
+  localparam int DISABLE_SEED = 5;
+  localparam int FLOWING = 8;
+
+  function automatic bit [31:0] disabling_map();
+    bit [31:0] cfg;
+    cfg = '0;
+    for (int container = 0; container < 5; container++) begin
+      cfg[3 * container +: 3] = PORT_CFG_RESET[3 * container +: 3] + 3'd1 + 3'(below(14, 7));
+    end
+    return cfg;
+  endfunction
+
+  task automatic wait_flowing(int k, int mark);
+    int waited;
+    waited = 0;
+    while (vector_count[k] < mark + FLOWING || core_cycle + 1 - vector_cycle[k][vector_count[k] - 1] > 4) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2000) give_up($sformatf("port %0d: header vectors did not flow after the port was enabled", k));
+    end
+  endtask
+
+  task automatic enable_again(int k, int released_before);
+    int waited;
+    waited = 0;
+    while (cfg_open[k]) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 200) give_up($sformatf("port %0d: the disabling write never applied", k));
+    end
+    if (releases[k] == released_before) error($sformatf("port %0d released no notice while it was disabled", k));
+    ring_write(PORT_CFG + k, PORT_CFG_RESET);
+  endtask
+
+  task automatic disable_under_traffic();
+    int k;
+    int previous;
+    int mark [PORTS];
+    int released [PORTS];
+    int total;
+    string line;
+    phase++;
+    seed_streams(DISABLE_SEED);
+    disables = 0;
+    disables_met = 0;
+    in_order = 1'b0;
+    balanced = 1'b1;
+    notice_rate = 1.0;
+    write_rate = 1.0;
+    written_limit = 96;
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_HIGH;
+      mark[port] = vector_count[port];
+      released[port] = 0;
+      window_vectors[port] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (model_cfg[port] != PORT_CFG_RESET) ring_write(PORT_CFG + port, PORT_CFG_RESET);
+    end
+    traffic(1'b0, 1'b1);
+    core_cycles(64);
+    traffic(1'b1, 1'b1);
+
+    // Each port in turn, enabled again with the reset map once the next one is disabled
+    previous = -1;
+    for (int round = 0; round < DISABLE_ROUNDS; round++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        k = (3 * i + round) % PORTS;
+        wait_flowing(k, mark[k]);
+        core_cycles(below(14, 12));
+        ring_write(PORT_CFG + k, disabling_map());
+        disables++;
+        released[k] = releases[k];
+        if (previous >= 0) begin
+          enable_again(previous, released[previous]);
+          mark[previous] = vector_count[previous];
+        end
+        previous = k;
+      end
+    end
+    enable_again(previous, released[previous]);
+    wait_flowing(previous, vector_count[previous]);
+    drain();
+
+    total = 0;
+    line = "";
+    for (int port = 0; port < PORTS; port++) begin
+      total += window_vectors[port];
+      line = {line, $sformatf(" %0d", window_vectors[port])};
+    end
+    $display("%0d disabling writes, %0d header vectors left while one was applied (ports 0 to 7:%s)", disables, total, line);
+    $display("%0d of the writes were met by a vector, the last of which left %0d to %0d core cycles after the take was seen",
+             disables_met, last_old_low, last_old_high);
+    if (disables < 40) error($sformatf("only %0d disabling writes were made", disables));
+    if (total == 0) error("no header vector left while a disabling PORT_CFG write was applied, so the race is unchecked");
+    if (disables_met < disables) error($sformatf("only %0d of %0d disabling writes were met by a vector", disables_met, disables));
+    core_cycles(30);
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Set-up
 
   function automatic void initialise();
@@ -2706,6 +3131,10 @@ module ems_tb;
     releases_checked = 0;
     races_on_edge = 0;
     races_due = 0;
+    disables = 0;
+    disables_met = 0;
+    last_old_low = 0;
+    last_old_high = 0;
     core_cycle = 0;
     ring_cycle = 0;
     core_in_reset = 1'b0;
@@ -2762,6 +3191,19 @@ module ems_tb;
       model_framing_sent[k] = 0;
       model_lone[k] = 0;
       model_overflow[k] = 0;
+      cfg_open[k] = 1'b0;
+      cfg_access[k] = -1;
+      cfg_old[k] = PORT_CFG_RESET;
+      cfg_new[k] = PORT_CFG_RESET;
+      cfg_ack_ps[k] = 0;
+      cfg_due_cycle[k] = 0;
+      cfg_held[k] = 1'b0;
+      cfg_ready_run[k] = 0;
+      cfg_floor[k] = 0;
+      cfg_last_ack_ps[k] = 0;
+      cfg_seen_cycle[k] = 0;
+      cfg_last_old[k] = -1;
+      window_vectors[k] = 0;
       rx_clk[k] = 1'b0;
       rx_rst_n[k] = 1'b1;
       rx_valid[k] = 1'b0;
@@ -2798,6 +3240,9 @@ module ems_tb;
     response_phase = 0;
     last_response_slot = -100;
     ring_accesses_done = 0;
+    for (int i = 0; i < 4; i++) requests_after_response[i] = 0;
+    taken_slot = 0;
+    response_late = 1'b0;
     core_clk = 1'b0;
     core_rst_n = 1'b1;
     ring_clk = 1'b0;
@@ -2847,7 +3292,7 @@ module ems_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("window=%d", window)) window = 4000;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8333;
-    seed_streams();
+    seed_streams(seed);
     set_clocks(period_ns);
     $display("test %s, seed %0d, core_clk %0.1f ps, rx_clk %0.1f ps, ring_clk %0.1f ps",
              test_name, seed, core_period, lane_period[1], ring_period);
@@ -2893,6 +3338,8 @@ module ems_tb;
         if (test_name == "ring") begin
           disable_held_port(0);
           disable_held_port(5);
+          requests_behind_response();
+          disable_under_traffic();
         end
         if (test_name == "race") begin
           held_oldest();
