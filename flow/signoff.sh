@@ -55,7 +55,7 @@ top_run=$!
 step make handoff
 step make flat-timing
 step make lane-report
-step make scan-shift SCAN_LEVEL=ems SCAN_ODB="$BUILD/ems/place.odb" SCAN_PARTITION_STAGE=final
+step make scan-shift SCAN_LEVEL=ems SCAN_ODB="$BUILD/ems/final.odb" SCAN_PARTITION_STAGE=final
 
 # Function
 step make fourstate

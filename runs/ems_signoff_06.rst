@@ -71,7 +71,8 @@ From the same ``make signoff``:
 - the lane report passes all eight lanes at SS and FF: rx insertion at most
   221.9 ps at SS, spread at most 58.8 ps, setup +83.9 ps at worst;
 - the scan shift simulation passes at both levels (4 and 40 chains) and
-  rejects its bad input, the four-state simulation passes, and the drop sum
+  rejects its bad input (the partition's on its final database, the top's on
+  its placed database, so not on the ECO rounds' changes), the four-state simulation passes, and the drop sum
   passes (0.990% VDD, 1.142% VSS);
 - the probe fails on seed 26, the listed miss.
 

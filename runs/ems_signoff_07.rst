@@ -11,7 +11,8 @@ in the project's build folder, each with its own ``--out``:
 - ``signoff run signoff/ems.toml --only timing`` (the timing group);
 - ``make handoff``, ``make flat-timing`` and ``make lane-report``;
 - after the timing group, ``--only drc,lvs,antenna,placement,macros,grid,parasitics``,
-  then the top's scan shift simulation and ``--only power,ir``.
+  then the top's scan shift simulation (on the placed database, below) and
+  ``--only power,ir``.
 
 Each partial run ends in SIGNOFF PARTIAL. The function, logic and project
 checks (bench, coverage, mutants, gatesim, size, equivalence, RTL, structure,
@@ -64,7 +65,11 @@ passes: drc 3 of 3 items, lvs 7 of 7, grid 7 of 7, macros 11 of 11,
 placement 4 of 4, parasitics 3 of 3; antenna is not applicable (the kit has
 no antenna rules). The top's scan shift simulation (``make scan-shift
 SCAN_LEVEL=ems``) passes: 40 chains, longest 1,608 flops, 1,864 bits each,
-and rejects its bad input (two swapped scan inputs on chain 32).
+and rejects its bad input (two swapped scan inputs on chain 32). It read the
+top's placed database (``build/ems/place.odb``), as ``make signoff`` then
+did, and not ECO 06's, so the scan paths' changes after placement (the clock
+tree's copied gates and every ECO's buffers and swaps) were not simulated.
+The partition's run read its final database.
 
 ``--only power,ir`` passes: power 13 of 13 items, 189.55 mW on the workload
 at SS (``ems_signoff_06``: 189.48 mW); ir 2 of 2 items, the worst rail's

@@ -1,4 +1,4 @@
-# Scan shift simulation of a placed level, run by make scan-shift
+# Scan shift simulation of a level's database, run by make scan-shift
 
 BUILD ?= build
 PYTHON ?= python3
@@ -6,9 +6,9 @@ OPENROAD ?= openroad
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-# SCAN_ODB can name any later database of the level, for example its clock tree.
+# Sign-off reads the final database. CI names the placed partition, since it stops there.
 SCAN_LEVEL ?= ems_port
-SCAN_ODB ?= $(BUILD)/$(SCAN_LEVEL)/place.odb
+SCAN_ODB ?= $(BUILD)/$(SCAN_LEVEL)/final.odb
 SCAN_DIR := $(BUILD)/scan/$(SCAN_LEVEL)/$(basename $(notdir $(SCAN_ODB)))
 SCAN_BAD := tests/cases/scan_chain_swap.tcl
 SCAN_BENCH := tests/scan/ems_scan_shift.sv
