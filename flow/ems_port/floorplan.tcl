@@ -17,7 +17,16 @@ read_constraints constraints/ems_port_func.sdc
 # Synthesis buffers are removed, and placement buffers again where it needs to.
 remove_buffers
 
-# Outline from the cell area, with every flop counted as its scan twin
+# Outline
+# The top's floorplan, channels and port buffer band are built on this outline, so it stays fixed.
+# It is the size that the cell area gave at RTL freeze (58% with every flop counted as its scan twin,
+# and room for the taps); derived afresh, a change of a few cells moved it by a site and a row and
+# the top's band no longer fitted under it (run ems_port_cfg_01).
+set core_width 35.046
+set core_height 119.880
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -28,21 +37,8 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-
-# Each row gets an end cap at both ends and a tap every 25 um, and the core is sized for them too.
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / ($dbu * $dbu)}]
-set core_area [expr {$cell_area / $utilization}]
-set width [expr {sqrt($core_area / $aspect_ratio)}]
-set rows [expr {$core_area / $width / $row_height}]
-set core_area [expr {($cell_area + $rows * (2 + floor($width / 25.0)) * $tap_area) / $utilization}]
-
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cell area %.1f um2 with scan flops, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "cell area %.1f um2 with scan flops, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \
+    $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -29,11 +29,13 @@ write_metrics $reports/groute_metrics_before_repair.txt
 # Repair on global-route parasitics
 # The scan controls are freed for the electrical repair, as at placement. Extraction reads some
 # slews above the global router's estimate, hence the margins and, for this repair only, the fanout limit.
+# One BUFx2 fanout net of the packer's map, 32 loads, read 333.5 ps once extracted against the
+# 320 ps limit, after this repair had held it to 256 ps (run ems_port_cfg_01), so the slew margin is 30%.
 set setup_margin 10
 set hold_margin 10
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_max_fanout 32 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 global_route -start_incremental

@@ -7,7 +7,6 @@ set thread_count 4
 set utilization 0.58
 set utilization_tolerance 0.02
 set placed_utilization_limit 0.70
-set aspect_ratio 3.42
 set core_margin 0.54
 
 # Routing and pins

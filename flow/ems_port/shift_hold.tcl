@@ -82,6 +82,18 @@ while {[set lane_slack [lane_hold_slack $capture_pins]] < $hold_margin} {
 }
 puts [format "lane inputs: %d delay stages, worst shift hold slack at the capture flops %.1f ps" $stages $lane_slack]
 
+# Scan inputs
+# The inputs count from the mean arrival, and the first flop of a chain can sit anywhere in the
+# tree. Routing moved the first flop of chain 2 19 ps further from the mean (run ems_port_cfg_01:
+# +10 ps of shift hold here, -9.0 ps at FF once extracted), so every scan input gets one delay cell
+# behind its pin buffer, which the shift mode spares easily at 100 MHz.
+foreach port [get_ports {scan_in[*]}] {
+    set net [pin_buffer_output [get_full_name $port]]
+    insert_buffer -net $net -buffer_cell HB4xp67_ASAP7_75t_L -location [load_centre $net] -buffer_name scan_in_delay \
+        -net_name scan_in_delay_net
+}
+estimate_parasitics -placement
+
 # Remaining hold in shift
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

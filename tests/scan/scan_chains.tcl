@@ -61,7 +61,7 @@ proc trace_chain {out_port} {
                 incr inversions
             }
             set net [[$inst findITerm SI] getNet]
-        } elseif {[regexp {^(BUF|INV)} $master -> type]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master -> type]} {
             incr buffers
             if {$type eq "INV"} {
                 incr inversions
