@@ -98,8 +98,64 @@ set taken {}
 foreach inst [$block getInsts] {
     if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+        dict lappend taken [$box yMin] [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}] $inst]
     }
+}
+
+# A buffer that finds no free row may move one tap of a row aside, just past the buffer's span. A
+# tap column under partition 7 meets its densest lane pins, and the buffer of rx_data7[9] found
+# every row taken (run ems_cfg_01); a tap half a micron off its column is still well within the
+# 25 um tap distance. End caps stay where they are.
+proc move_tap_aside {row_y left right} {
+    upvar taken taken
+    global site_width core
+    set spans [dict get $taken $row_y]
+    set blocking {}
+    foreach span $spans {
+        if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
+            lappend blocking $span
+        }
+    }
+    if {[llength $blocking] != 1} {
+        return 0
+    }
+    set inst [lindex $blocking 0 2]
+    if {$inst eq "" || [[$inst getMaster] getName] ne $::tap_cell || ![string match TAP_* [$inst getName]]} {
+        return 0
+    }
+    set width [[$inst getMaster] getWidth]
+    foreach x [list [expr {$right + $site_width}] [expr {$left - $site_width - $width}]] {
+        set span [list [expr {$x - $site_width}] [expr {$x + $width + $site_width}] $inst]
+        if {$x < [$core xMin] || $x + $width > [$core xMax]} {
+            continue
+        }
+        set free 1
+        foreach other $spans {
+            if {[lindex $other 2] ne $inst && [lindex $span 0] < [lindex $other 1] && [lindex $other 0] < [lindex $span 1]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lassign [$inst getLocation] old_x old_y
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x $old_y
+            $inst setPlacementStatus $status
+            set kept {}
+            foreach other $spans {
+                if {[lindex $other 2] ne $inst} {
+                    lappend kept $other
+                }
+            }
+            lappend kept $span
+            dict set taken $row_y $kept
+            puts [format "port buffer band: tap %s moved from x %.3f to %.3f um" [$inst getName] \
+                [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $x]]
+            return 1
+        }
+    }
+    return 0
 }
 
 set band_pins {}
@@ -149,10 +205,18 @@ foreach item [lsort -integer -index 0 $band_pins] {
         }
     }
     if {$place eq ""} {
+        foreach row $band_rows {
+            if {[dict exists $taken [lindex $row 0]] && [move_tap_aside [lindex $row 0] $left $right]} {
+                set place $row
+                break
+            }
+        }
+    }
+    if {$place eq ""} {
         error "the band has no room for the buffer of $name"
     }
     lassign $place y orient
-    dict lappend taken $y [list $left $right]
+    dict lappend taken $y [list $left $right {}]
 
     set base [string map {[ _ ] {}} $name]
     set buffer [odb::dbInst_create $block $master ${base}_buffer]
