@@ -79,6 +79,23 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
+
+# The gates that hv_ready enables take the SLVT cell, whose setup at SS is about 8 ps shorter. The
+# input's budget counts from the mean arrival, some 50 ps after a copy's clock pin, and its path to
+# the skid-buffer gates' enables was the partition's worst (-0.1 ps at SS, run ems_port_cfg_01)
+# and, flat at the top, the design's (-6.4 ps at SS, run ems_signoff_07).
+set fast_gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set fast_gates {}
+foreach pin [get_fanout -from [get_ports hv_ready] -flat -endpoints_only] {
+    if {[string match */ENA [get_full_name $pin]]} {
+        dict set fast_gates [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+}
+if {![dict size $fast_gates]} {
+    error "hv_ready reaches no clock gate enable"
+}
+puts "clock gates enabled by hv_ready, on the SLVT cell: [lsort [lmap gate [dict keys $fast_gates] {$gate getName}]]"
+
 set clones 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -88,7 +105,11 @@ foreach gate $gates {
             lappend sinks $iterm
         }
     }
-    $gate swapMaster $gate_master
+    set master $gate_master
+    if {[dict exists $fast_gates $gate]} {
+        set master $fast_gate_master
+    }
+    $gate swapMaster $master
     set parts [expr {int(ceil(double([llength $sinks]) / $gate_cluster))}]
     set index 0
     foreach cluster [split_sinks $sinks $parts $gate_extent] {
@@ -96,7 +117,7 @@ foreach gate $gates {
             set copy $gate
             set net $gated_net
         } else {
-            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+            set copy [odb::dbInst_create $block $master "[$gate getName]_leaf$index"]
             set net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
             $net setSigType CLOCK
             foreach pin {CLK ENA} {
@@ -127,6 +148,16 @@ foreach gate $gates {
     }
 }
 puts "clock gates: [llength $gates] cloned into [expr {[llength $gates] + $clones}]"
+set fast_copies 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $fast_gate_master} {
+        incr fast_copies
+    }
+}
+if {$fast_copies <= [dict size $fast_gates]} {
+    error "only $fast_copies clock gates are on the SLVT cell, for [dict size $fast_gates] gates that hv_ready enables"
+}
+puts "clock gates on the SLVT cell, copies included: $fast_copies"
 detailed_placement
 
 # Core tree
