@@ -8,8 +8,9 @@ in *Rugao-EMS interface*, and the floorplan is derived in *Rugao-EMS plan*,
 Floorplan. These notes give what the chip must provide and respect around the
 block.
 
-The partition ``ems_port`` is signed off (runs ``ems_port_signoff_01`` and
-``ems_port_release_01``). The top ``ems`` is not signed off. Its detailed route
+The partition ``ems_port`` is signed off with the ``PORT_CFG`` mend of commit 5f4dab8
+(run ``ems_port_cfg_05``), on the outline of release 1.0. The top ``ems`` is not signed off, and its
+layout holds the partition as released, before the mend. Its detailed route
 is clean, also after the functional ECO routed it again and three small ECO
 rounds routed what they changed, and its sign-off run on that route (run
 ``ems_signoff_06``) passes drc, lvs, routing, the IR drop, every hold item

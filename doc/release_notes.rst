@@ -31,6 +31,10 @@ Levels
      - SIGNOFF PASS, release bars included; setup +6.0 ps at SS, hold +6.1 ps
        at FF, die 4,369.8 um\ :sup:`2`
      - ``ems_port_release_01``, 4d5dbc4
+   * - ``ems_port`` with the ``PORT_CFG`` mend
+     - SIGNOFF PASS; setup +10.5 ps at SS, hold +5.7 ps at FF, on the same
+       outline
+     - ``ems_port_cfg_05``, 1d38c2c
    * - ``ems``
      - not signed off: SIGNOFF OPEN after the functional ECO and three ECO
        rounds on its route, 27 checks passed (drc, lvs, routing, ir and
@@ -66,6 +70,23 @@ its best figure and cause.
   budget at SS and FF. The top's views carry its open slew and flat items.
 - Five mutants survive and change nothing at the ports; each has its reason in
   the pending list.
+
+Since release 1.0
+-----------------
+
+One mend of the partition's RTL (commit 5f4dab8). A port that a ``PORT_CFG``
+write disables could send one more header vector, packed with the write's new
+map, because the context buffer applied the enable a stage before the packer
+applied the map. The packer now takes the map a cycle later, at the enable's
+stage. The bench's ring run checks it under full traffic, and fails on the
+design before the mend.
+
+The partition was laid out again with the mend (runs ``ems_port_cfg_01`` to ``ems_port_cfg_05``, commit
+1d38c2c), on a fixed outline equal to release 1.0's, with a delay cell on
+every scan input, a wider slew margin at global route and SLVT cells for the
+clock gates that ``hv_ready`` enables. The sign-off command gives SIGNOFF PASS on it (setup +10.5 ps at SS, hold +5.7 ps at FF). The top was
+synthesized and placed on it (``ems_cfg_01``) and has not been laid out
+further, so the top's figures above still hold the partition as released.
 
 Hand-off
 --------

@@ -65,3 +65,10 @@ ems_eco_06,ems,eco_route,-82.1,-521.1,0.7,,0,10837.9,71792,35bdcc7
 ems_eco_06,ems,eco_post_clock,-85.4,-556.1,-24.2,,0,10837.8,71792,35bdcc7
 ems_eco_06,ems,eco_post_shift,,,2.6,,0,10850.2,71963,35bdcc7
 ems_eco_06,ems,eco_post_func,9.9,0.0,5.2,,0,10851.5,71975,35bdcc7
+ems_port_cfg_01,ems_port,final,-9.6,-61.7,7.1,,0,2779.7,12770,e21e411 (edited)
+ems_port_cfg_02,ems_port,final,26.0,0.0,7.9,,0,2784.5,12830,5f4dab8
+ems_port_cfg_04,ems_port,final,-0.1,-0.1,7.3,,0,2776.1,12831,2d71712
+ems_cfg_01,ems,place,0.0,0.0,12.0,,,9992.3,59741,76ee4c8
+ems_port_cfg_05,ems_port,final,10.7,0.0,7.2,,0,2776.0,12842,1d38c2c
+ems_port_cfg_05,ems_port,signoff,10.5,0.0,5.7,0,0,2743.6,,1d38c2c
+ems_cfg_01,ems,place,0.0,0.0,11.9,,,10002.7,59860,1d38c2c

@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
 
 # The gates that hv_ready enables take the SLVT cell, whose setup at SS is about 8 ps shorter. The
 # input's budget counts from the mean arrival, some 50 ps after a copy's clock pin, and its path to
-# the skid-buffer gates' enables was the partition's worst (-0.1 ps at SS, run ems_port_cfg_01)
+# the skid-buffer gates' enables was the partition's worst (-0.1 ps at SS, run ems_port_cfg_04)
 # and, flat at the top, the design's (-6.4 ps at SS, run ems_signoff_07).
 set fast_gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set fast_gates {}

@@ -21,7 +21,7 @@ remove_buffers
 # The top's floorplan, channels and port buffer band are built on this outline, so it stays fixed.
 # It is the size that the cell area gave at RTL freeze (58% with every flop counted as its scan twin,
 # and room for the taps); derived afresh, a change of a few cells moved it by a site and a row and
-# the top's band no longer fitted under it (run ems_port_cfg_01).
+# the top's band no longer fitted under it (run ems_port_cfg_02).
 set core_width 35.046
 set core_height 119.880
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -30,7 +30,7 @@ write_metrics $reports/groute_metrics_before_repair.txt
 # The scan controls are freed for the electrical repair, as at placement. Extraction reads some
 # slews above the global router's estimate, hence the margins and, for this repair only, the fanout limit.
 # One BUFx2 fanout net of the packer's map, 32 loads, read 333.5 ps once extracted against the
-# 320 ps limit, after this repair had held it to 256 ps (run ems_port_cfg_01), so the slew margin is 30%.
+# 320 ps limit, after this repair had held it to 256 ps (run ems_port_cfg_02), so the slew margin is 30%.
 set setup_margin 10
 set hold_margin 10
 unset_case_analysis [get_ports {scan_en scan_mode}]

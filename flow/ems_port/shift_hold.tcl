@@ -84,7 +84,7 @@ puts [format "lane inputs: %d delay stages, worst shift hold slack at the captur
 
 # Scan inputs
 # The inputs count from the mean arrival, and the first flop of a chain can sit anywhere in the
-# tree. Routing moved the first flop of chain 2 19 ps further from the mean (run ems_port_cfg_01:
+# tree. Routing moved the first flop of chain 2 19 ps further from the mean (run ems_port_cfg_02:
 # +10 ps of shift hold here, -9.0 ps at FF once extracted), so every scan input gets one delay cell
 # behind its pin buffer, which the shift mode spares easily at 100 MHz.
 foreach port [get_ports {scan_in[*]}] {

@@ -14,22 +14,27 @@ read arbitration, the read crossbar and the register ring node; the partition
 
 ## Release 1.0
 
-This is release 1.0 (see `doc/release_notes.rst`). The partition `ems_port` is
-signed off: the sign-off command gives SIGNOFF PASS on it, with its release
-bars, at commit 4d5dbc4 (run `ems_port_release_01`), and again in run
-`ems_signoff_06`. The top `ems` is **not signed off**, so the design as a
-whole is not signed off. Its latest whole sign-off run (`ems_signoff_06`,
-commit 72aca6e) gave SIGNOFF OPEN with 27 checks passing. ECO 06
-(`ems_eco_06`, commit 35bdcc7) then repaired slew a second time on the
-functional ECO's fresh global route and delayed an early clock subtree, and
-sign-off's checks were run on its database group by group with `--only`
-(`ems_signoff_07`, partial, not a whole run): functional setup and hold now
-pass (the top's worst setup +9.9 ps at SS), as do routing, drc, lvs, grid,
-macros, placement, parasitics, power, ir, corners, clocks, sdc, constrained
-and exceptions; signal slew is still over the limit on 44 pins at SS (124 before).
-Flat timing adds two misses at SS: a port register 35.5 ps before the flat
-mean against 35, and -6.4 ps on one input path into a partition's clock gate.
-What is closed and what is open is listed under Status.
+This is release 1.0 (see `doc/release_notes.rst`), with one mend of the
+partition's RTL since (commit 5f4dab8): the packer takes the port's map a
+cycle later, at the stage where the enable applies, so that a port that a
+`PORT_CFG` write disables sends no header vector packed with the write's new
+map. The partition `ems_port` was laid out again with the mend (runs
+`ems_port_cfg_01` to `ems_port_cfg_05`, commit 1d38c2c), and the sign-off
+command gives SIGNOFF PASS on it (27 checks, setup +10.5 ps at SS, hold
++5.7 ps at FF). The top `ems` is **not signed off**, so the design as a whole is not signed off. The top has
+not been laid out on the mended partition beyond placement (run
+`ems_cfg_01`). Its figures from the clock tree on come from ECO 06's database
+(`ems_eco_06`, commit 35bdcc7), which holds the partition as released, before
+the mend. Its latest whole sign-off run (`ems_signoff_06`, commit 72aca6e)
+gave SIGNOFF OPEN with 27 checks passing, and on ECO 06's database
+sign-off's checks were run group by group with `--only` (`ems_signoff_07`,
+partial): functional setup and hold pass (the top's worst setup +9.9 ps at
+SS), as do routing, drc, lvs, grid, macros, placement, parasitics, power, ir,
+corners, clocks, sdc, constrained and exceptions, and signal slew is over the
+limit on 44 pins at SS. Flat timing on that database adds two misses at SS: a
+port register 35.5 ps before the flat mean against 35, and -6.4 ps on one
+input path into a partition's clock gate. What is closed and what is open is
+listed under Status.
 
 ## Targets and results
 
@@ -52,14 +57,17 @@ repair, its detailed route and the three rounds on commit 35bdcc7 (the
 functional ECO on the same script before two edits of the clock round, as
 its record says), and `ems_signoff_07` ran the final stage, the hand-off
 views, flat timing, the lane report and sign-off's check groups one by one
-with `--only` on that database; no whole sign-off run has been made of it. No
-figure here comes from a clean checkout's `make signoff`.
+with `--only` on that database; no whole sign-off run has been made of it.
+Those top figures hold the partition as released. The partition's figures
+come from `ems_port_cfg_05`, with the mend, and the top's
+placed figures from `ems_cfg_01`, both from synthesis in a fresh build folder.
+No figure here comes from a clean checkout's `make signoff`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `core_clk` at SS, `ems_port` | slack >= 0 | +6.0 ps, routed and extracted, signed off; the release bars pass | `ems_port_release_01`, 4d5dbc4 (`ems_port_signoff_01`, d5210bf) |
-| Hold at FF, `ems_port` | slack >= 0 | +6.1 ps, signed off | `ems_port_release_01`, 4d5dbc4 |
-| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst, hold +11.7 ps with ideal core clock, 59,564 cells with the port buffer band | `ems_route_10`, f0f413f |
+| `core_clk` at SS, `ems_port` | slack >= 0 | +10.5 ps, routed and extracted, signed off (the final stage's own report +10.7 ps; as released +6.0 ps, `ems_port_release_01`, 4d5dbc4) | `ems_port_cfg_05`, 1d38c2c |
+| Hold at FF, `ems_port` | slack >= 0 | +5.7 ps, signed off (as released +6.1 ps) | `ems_port_cfg_05`, 1d38c2c |
+| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | 0.0 ps worst, hold +11.9 ps with ideal core clock, 59,860 cells with the port buffer band, on the mended partition (route 10, as released: 0.0 ps, +11.7 ps, 59,564 cells) | `ems_cfg_01`, 1d38c2c |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +14.6 ps SS, hold +21.0 ps SS and +1.2 ps FF (placement parasitics) | `ems_route_10`, f0f413f |
 | Global routing of `ems` | no overflow | **0** (23.89% of the tracks); the stage ends at setup -28.3 ps at SS and hold -3.7 ps at FF; the functional ECO's fresh global route of the repaired top: **0** (24.15%), and again after its second repair on that route: **0** (24.05%), setup -13.7 ps at SS, hold +3.7 ps at FF on its parasitics | `ems_route_10`, f0f413f; `ems_eco_06`, 35bdcc7 |
 | Detailed routing of `ems` | no violation | **0** after the router's ninth pass (`ems_route_10`); the functional ECO's full route with its second repair: **0** after the tenth pass (37,953 after the first, 66 min); the three ECO rounds on that route, each routing the nets it changed: **0** after six, six and seven passes; sign-off's routing, drc and lvs checks pass on it | `ems_route_10`, 4de3a34; `ems_eco_06`, `ems_signoff_07` (partial), 35bdcc7 |
@@ -74,12 +82,12 @@ figure here comes from a clean checkout's `make signoff`.
 | `core_clk` insertion, across both levels | <= 595 ps | flat on the routed top from its hand-off views: 483.0 ps max at SS (mean 436.1), 343.9 ps at FF | `ems_signoff_07`, 35bdcc7 |
 | `core_clk` skew across levels | <= 100 ps | flat on the routed top: 82.4 ps at SS, 83.6 ps at FF | `ems_signoff_07`, 35bdcc7 |
 | Port registers from the mean | <= 35 ps (flat), 41.7 ps at each level (sign-off) | flat on the routed top: **35.5 ps early at SS** (`wi_context[64]` of write port 3; write port 2's block, 37.6 ps early before ECO 06's delay, is within 30 ps) and 25.3 ps at FF; sign-off's port skew 39.9 ps | `ems_signoff_07`, 35bdcc7 |
-| SLVT share | <= 35% per level | `ems_port` 0.1%, `ems` 2.3% after the ECO rounds | `ems_port_signoff_01`, `ems_eco_06` |
-| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | top at the 260 bump sites with the denser grid, signed off: 0.887% VDD, 1.054% VSS; partition 0.10% and 0.09%; sums 0.990% and 1.142% | `ems_signoff_06`, 72aca6e; `ems_port_signoff_01` |
+| SLVT share | <= 35% per level | `ems_port` 0.3%, `ems` 2.3% after the ECO rounds | `ems_port_cfg_05`, `ems_eco_06` |
+| Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | top at the 260 bump sites with the denser grid, signed off: 0.887% VDD, 1.054% VSS; partition (as released) 0.10% and 0.09%; sums 0.990% and 1.142%; the mended partition 0.086% and 0.096% | `ems_signoff_06`, 72aca6e; `ems_port_signoff_01`; `ems_port_cfg_05` |
 | Cells, `ems` | estimate 19,000, ceiling 38,000 (size check 1.5 x 38,000) | 48,084 at synthesis, within the size check; 57,827 placed, 67,969 after the tree | `ems_place_12`, `ems_cts_02` tree 06 |
-| Cells, `ems_port` | estimate 20,000 | 11,354 at synthesis, 12,728 routed, `CONTEXT_DEPTH` 14 | `ems_port_signoff_01`, d5210bf |
-| Die area | <= 149,000 um2 top, <= 4,400 um2 partition | 147,783 um2 (384.642 x 384.210 um), 4,369.8 um2 | `ems_route_10`, `ems_port_release_01` |
-| Partition outline | 58% at start | 36.2 x 121.0 um, 59.6% placed, 65.8% routed | `ems_port_signoff_01` |
+| Cells, `ems_port` | estimate 20,000 | 11,404 at synthesis, 12,842 routed, `CONTEXT_DEPTH` 14 (as released: 11,354 and 12,728) | `ems_port_cfg_05`, 1d38c2c |
+| Die area | <= 149,000 um2 top, <= 4,400 um2 partition | 147,783 um2 (384.642 x 384.210 um), 4,369.8 um2 (36.126 x 120.960 um, now fixed) | `ems_route_10`, `ems_port_cfg_05` |
+| Partition outline | 58% at start | 36.1 x 121.0 um, 57.2% of the core at start (cell area with scan flops), 59.8% placed, 66.1% routed | `ems_port_cfg_05` |
 | Top outline | L, notch 40% W x 50% H | 384.6 x 384.2 um, notch 153.8 x 192.0 um, with the port buffer band (384.6 x 383.1 um before it) | `ems_band_01`, b48e00a; `ems_place_11`, 580347e |
 | Channels between partitions | <= 12 um | 11.682 um, all seven (12.258 um for four in `ems_place_11`) | `ems_place_12`, e095619 |
 
@@ -91,14 +99,17 @@ Closed:
   and the Murphi models of the handle protocol and the bank pipeline
   (`make model`, 8 minutes). The bank pipeline model follows the allocator as
   built.
-- RTL of both levels at full size, frozen at commit 724f9b4, and a bench of
-  twelve runs written from the specification, all passing in about 21 s, with
+- RTL of both levels at full size, frozen at commit 724f9b4 with the
+  `PORT_CFG` mend of commit 5f4dab8, and a bench of twelve runs written from
+  the specification, all passing in about 28 s, with
   coverage and mutants in CI at both levels: `ems` 100% of lines and 99.4% of
   branches, 28 of 30 mutants caught; `ems_port` 100% and 98.5%, 29 of 30.
   The five survivors change nothing at the ports, each for the reason given in
   `signoff/pending`.
-- `ems_port` through scan, clock trees, routing, GDS and its views for each
-  corner, signed off, and passing the release bars (`ems_port_release_01`).
+- `ems_port` with the `PORT_CFG` mend through scan, clock trees, routing,
+  GDS and its views for each corner, signed off (`ems_port_cfg_05`, SIGNOFF
+  PASS with 27 checks). Release 1.0's partition, before the mend, was signed
+  off and passed the release bars (`ems_port_release_01`).
 - The top's floorplan with the port buffer band: 384 lane and release ports
   each with its own buffer, placed by script in a 5 um band under the
   partitions (`ems_band_01`), within the die-area goal.
@@ -142,9 +153,25 @@ Closed:
   synthesized netlists, and the scan shift simulation of the partition's
   chains, each with a bad input that it must reject. Outside CI: the scan
   shift simulation of the top's 40 chains, flat timing, the lane report, the
-  hand-off views, the bump sites and the drop sum.
+  hand-off views, the bump sites and the drop sum. `make signoff` runs the
+  scan shift simulation of both levels on their final databases. The
+  top's has so far read only its placed database (`ems_signoff_06`,
+  `ems_signoff_07`), so the clock tree's copied gates and the ECOs' buffers and
+  swaps on its scan paths have not been simulated.
 
 Open:
+- The top on the mended partition: synthesis and placement ran (`ems_cfg_01`),
+  and its clock tree, routing, ECO stages, final stage, flat timing, lane
+  report and sign-off did not, since a clean `make signoff` of the top takes
+  about 10.5 hours. ECO 06's database, with the partition as released, stays
+  the top's best, and every top figure from the clock tree on comes from it.
+- The partition's lane pins. With this machine's tools the floorplan places
+  them as commit e21e411 does, but packed so that the top's band needs 12
+  rows where it was designed with nine, and one tap of the band is moved
+  aside for the buffer of `rx_data7[9]` (`ems_cfg_01`). Whether the pins stand
+  where release 1.0's views had them was not compared, since those views are
+  not kept, so the chip's pin positions at the top's south edge may differ
+  from release 1.0's.
 - No whole sign-off run has been made of ECO 06's database: `ems_signoff_07`
   ran its timing, routing, layout, power and ir groups one by one with
   `--only` (power and ir pass: 189.55 mW, worst rail 1.113% against 1.5%);
@@ -207,7 +234,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur`
 | `make probe` | The probe bench: request-to-grant waits, read latency, lost return slots |
 | `make fourstate` | Four-state simulation of the top's RTL after reset |
 | `make fourstate-netlist` | The same on both levels' synthesized netlists with the kit's cell models |
-| `make scan-shift` | Scan shift simulation of a placed level's chains (`SCAN_LEVEL`, `SCAN_ODB`) |
+| `make scan-shift` | Scan shift simulation of a level's chains, on its final database unless `SCAN_ODB` names another (`SCAN_LEVEL`, `SCAN_ODB`) |
 | `make handoff` | The hand-off views of both levels from their final databases: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and the pin order, in `build/handoff/` (see the integration notes) |
 | `make flat-timing` | Both levels timed flat at SS and FF from the hand-off netlists, SPEF and SDC: insertion, skew, port-register spread, the capture items of all eight lanes, worst slack per clock. Until the top is routed, `make handoff-timing ems_HANDOFF_FROM=STEM` takes its netlist and estimated SPEF from `STEM.v` and `STEM.spef`, with `FLAT_TOP_ESTIMATED=1` here |
 | `make lane-report` | The lane report of the hand-off (`build/handoff/lane_report.rst`) from the same flat timing: slack at both `rx_clk` edges, arrivals, spread and insertion of every lane at SS and FF, with a depth-based derate beside the flat one; fails on a lane out of budget |
