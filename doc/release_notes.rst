@@ -32,8 +32,8 @@ Levels
        at FF, die 4,369.8 um\ :sup:`2`
      - ``ems_port_release_01``, 4d5dbc4
    * - ``ems_port`` with the ``PORT_CFG`` mend
-     - SIGNOFF PASS; setup +10.5 ps at SS, hold +5.7 ps at FF, on the same
-       outline
+     - SIGNOFF PASS, release bars included; setup +10.5 ps at SS, hold +5.7
+       ps at FF, on the same outline
      - ``ems_port_cfg_05``, 1d38c2c
    * - ``ems``
      - not signed off: SIGNOFF OPEN after the functional ECO and three ECO
@@ -84,7 +84,7 @@ design before the mend.
 The partition was laid out again with the mend (runs ``ems_port_cfg_01`` to ``ems_port_cfg_05``, commit
 1d38c2c), on a fixed outline equal to release 1.0's, with a delay cell on
 every scan input, a wider slew margin at global route and SLVT cells for the
-clock gates that ``hv_ready`` enables. The sign-off command gives SIGNOFF PASS on it (setup +10.5 ps at SS, hold +5.7 ps at FF). The top was
+clock gates that ``hv_ready`` enables. The sign-off command gives SIGNOFF PASS on it, release bars included (setup +10.5 ps at SS, hold +5.7 ps at FF). The top was
 synthesized and placed on it (``ems_cfg_01``) and has not been laid out
 further, so the top's figures above still hold the partition as released.
 

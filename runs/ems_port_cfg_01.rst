@@ -83,7 +83,11 @@ Setup is +10.5 ps at SS and hold +5.7 ps at FF, the worst clock-pin slew
 47.2 ps at TT (58.7 ps in ``ems_port_signoff_01``), port skew 13.3 ps at SS,
 static IR drop 0.086% on VDD and 0.096% on VSS, power 5.18 mW on the workload
 at SS. The scan shift simulation of the final database passes (4 chains,
-longest 1,236 flops) and rejects its bad input.
+longest 1,236 flops) and rejects its bad input. The release bars then passed
+on the same database, with the recorded figures::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ems_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,7 @@ cycle later, at the stage where the enable applies, so that a port that a
 map. The partition `ems_port` was laid out again with the mend (runs
 `ems_port_cfg_01` to `ems_port_cfg_05`, commit 1d38c2c), and the sign-off
 command gives SIGNOFF PASS on it (27 checks, setup +10.5 ps at SS, hold
-+5.7 ps at FF). The top `ems` is **not signed off**, so the design as a whole is not signed off. The top has
++5.7 ps at FF), and again with its release bars. The top `ems` is **not signed off**, so the design as a whole is not signed off. The top has
 not been laid out on the mended partition beyond placement (run
 `ems_cfg_01`). Its figures from the clock tree on come from ECO 06's database
 (`ems_eco_06`, commit 35bdcc7), which holds the partition as released, before
@@ -108,7 +108,8 @@ Closed:
   `signoff/pending`.
 - `ems_port` with the `PORT_CFG` mend through scan, clock trees, routing,
   GDS and its views for each corner, signed off (`ems_port_cfg_05`, SIGNOFF
-  PASS with 27 checks). Release 1.0's partition, before the mend, was signed
+  PASS with 27 checks) and passing the release bars (28 checks, the
+  recorded figures among them). Release 1.0's partition, before the mend, was signed
   off and passed the release bars (`ems_port_release_01`).
 - The top's floorplan with the port buffer band: 384 lane and release ports
   each with its own buffer, placed by script in a 5 um band under the
@@ -172,6 +173,11 @@ Open:
   where release 1.0's views had them was not compared, since those views are
   not kept, so the chip's pin positions at the top's south edge may differ
   from release 1.0's.
+- The partition's clock tree stage puts the gates that `hv_ready` enables on
+  the SLVT cell and stops when it finds none or swaps too few, but that guard
+  counts cells and would not have caught the first attempt, which swapped
+  only the output gate's (`ems_port_cfg_01`). The fifth run's log lists the three
+  gates, and its netlist holds 28 SLVT gate cells.
 - No whole sign-off run has been made of ECO 06's database: `ems_signoff_07`
   ran its timing, routing, layout, power and ir groups one by one with
   `--only` (power and ir pass: 189.55 mW, worst rail 1.113% against 1.5%);
