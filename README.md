@@ -183,7 +183,7 @@ Open:
   `--only` (power and ir pass: 189.55 mW, worst rail 1.113% against 1.5%);
   the function, logic and project checks, and the project's drop sum, were
   not run on it. A clean checkout's `make signoff` takes
-  about 10.5 hours from synthesis, more than one working session.
+  about 10.5 hours from synthesis.
 - Signal slew of the top: 44 pins over the 320 ps limit at SS, 32 at TT and
   39 at FF, the worst 436.8 ps at a return buffer's data pin
   (`ems_signoff_07`; 124 pins and 748.9 ps on ECO 05's route). Four repairs
