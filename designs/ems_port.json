@@ -73,6 +73,7 @@
   "plusargs": [
    "+test=workload",
    "+test=random_handles +seed=1",
+   "+test=independent_handles +seed=172",
    "+test=backpressure +seed=2",
    "+test=backpressure +seed=3",
    "+test=race",

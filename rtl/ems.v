@@ -132,6 +132,11 @@ module ems (
     wire [3:0]   foreign_event;
 
     // Read path
+    // Six words of return buffer give each port twelve cycles of backlog
+    // against a bank that several ports queue for, which random handles of
+    // one pipe hold now and then with a run of writes.
+    localparam integer RETURN_BUFFER = 6;
+
     wire [7:0]    request_valid;
     wire [11:0]   request_handle [0:7];
     wire [3:0]    request_tag [0:7];
@@ -139,6 +144,7 @@ module ems (
     wire [127:0]  bank_request;
     wire [63:0]   nominee_address;
     wire [31:0]   nominee_tag;
+    wire [39:0]   nominee_sequence;
     wire [127:0]  bank_grant;
     wire [7:0]    port_granted;
     wire [7:0]    port_urgent;
@@ -507,24 +513,27 @@ module ems (
     // Request queues and allocation
     generate
         for (port = 0; port < 8; port = port + 1) begin : queue
-            ems_request_queue u_queue (
-                .clk             (core_root_clk),
-                .rst_n           (core_sync_rst_n),
-                .req_valid       (request_valid[port]),
-                .req_handle      (request_handle[port]),
-                .req_tag         (request_tag[port]),
-                .req_ready       (request_ready[port]),
-                .wi_owned        (wi_owned),
-                .wi_handle_low   (wi_handle_low),
-                .w0_valid        (w0_valid),
-                .w0_handle       (w0_handle),
-                .granted         (port_granted[port]),
-                .credit_return   (credit_return[port]),
-                .urgent          (port_urgent[port]),
-                .critical        (port_critical[port]),
-                .bank_request    (bank_request[16 * port +: 16]),
-                .nominee_address (nominee_address[8 * port +: 8]),
-                .nominee_tag     (nominee_tag[4 * port +: 4])
+            ems_request_queue #(
+                .CREDITS (RETURN_BUFFER + 2)
+            ) u_queue (
+                .clk              (core_root_clk),
+                .rst_n            (core_sync_rst_n),
+                .req_valid        (request_valid[port]),
+                .req_handle       (request_handle[port]),
+                .req_tag          (request_tag[port]),
+                .req_ready        (request_ready[port]),
+                .wi_owned         (wi_owned),
+                .wi_handle_low    (wi_handle_low),
+                .w0_valid         (w0_valid),
+                .w0_handle        (w0_handle),
+                .granted          (port_granted[port]),
+                .credit_return    (credit_return[port]),
+                .urgent           (port_urgent[port]),
+                .critical         (port_critical[port]),
+                .bank_request     (bank_request[16 * port +: 16]),
+                .nominee_address  (nominee_address[8 * port +: 8]),
+                .nominee_tag      (nominee_tag[4 * port +: 4]),
+                .nominee_sequence (nominee_sequence[5 * port +: 5])
             );
         end
     endgenerate
@@ -575,18 +584,22 @@ module ems (
                 assign bank_select[bank] = bank_out_port[8 * bank + port];
             end
 
-            ems_return_port u_return (
-                .clk           (core_root_clk),
-                .rst_n         (core_sync_rst_n),
-                .scan_en       (scan_en),
-                .bank_select   (bank_select),
-                .bank_tag      (bank_out_tag),
-                .bank_data     (bank_out_data),
-                .credit_return (credit_return[port]),
-                .rsp_valid     (response_valid[port]),
-                .rsp_last      (response_last[port]),
-                .rsp_tag       (response_tag[port]),
-                .rsp_data      (response_data[port])
+            ems_return_port #(
+                .BUFFER (RETURN_BUFFER)
+            ) u_return (
+                .clk            (core_root_clk),
+                .rst_n          (core_sync_rst_n),
+                .scan_en        (scan_en),
+                .granted        (port_granted[port]),
+                .grant_sequence (nominee_sequence[5 * port +: 5]),
+                .bank_select    (bank_select),
+                .bank_tag       (bank_out_tag),
+                .bank_data      (bank_out_data),
+                .credit_return  (credit_return[port]),
+                .rsp_valid      (response_valid[port]),
+                .rsp_last       (response_last[port]),
+                .rsp_tag        (response_tag[port]),
+                .rsp_data       (response_data[port])
             );
         end
     endgenerate

@@ -8,7 +8,9 @@
 // A request that arrives from its partition is first nominated in the second
 // cycle after its push, since the wire from the far partitions and the
 // nomination do not fit in one cycle together.
-module ems_request_queue (
+module ems_request_queue #(
+    parameter integer CREDITS = 8
+) (
     input  wire         clk,
     input  wire         rst_n,
 
@@ -29,7 +31,8 @@ module ems_request_queue (
 
     output reg  [15:0]  bank_request,
     output reg  [7:0]   nominee_address,
-    output reg  [3:0]   nominee_tag
+    output reg  [3:0]   nominee_tag,
+    output reg  [4:0]   nominee_sequence
 );
 
     reg  [3:0]  entry_valid;
@@ -38,8 +41,11 @@ module ems_request_queue (
     reg  [3:0]  nominee;
     reg  [1:0]  overtaken;
 
+    // Push count, which numbers the reads in age order for the return buffer
+    reg  [4:0]  push_count;
+
     // Credits as a thermometer, not yet charged for the grant of the last cycle
-    reg  [4:0]  credit;
+    reg  [CREDITS-1:0] credit;
     reg         granted_last;
 
     wire        push;
@@ -47,11 +53,12 @@ module ems_request_queue (
     wire [3:0]  oldest;
     wire [3:0]  sit_out;
     wire [3:0]  blocked_next;
-    wire [4:0]  credit_next;
+    wire [CREDITS-1:0] credit_next;
     wire [4:0]  hazard;
     wire [3:0]  busy_soon;
     wire [11:0] compare_handle [0:4];
     wire [3:0]  tag_held [0:3];
+    wire [4:0]  sequence_held [0:3];
 
     // Bit 4j + i is set when entry j was queued before entry i
     wire [15:0] older;
@@ -65,6 +72,7 @@ module ems_request_queue (
     wire [15:0] request_next [0:1];
     wire [7:0]  address_next [0:1];
     wire [3:0]  tag_choice [0:1];
+    wire [4:0]  sequence_choice [0:1];
 
     genvar slot;
     genvar peer;
@@ -82,16 +90,19 @@ module ems_request_queue (
         for (slot = 0; slot < 4; slot = slot + 1) begin : entry
             reg [11:0] handle;
             reg [3:0]  tag;
+            reg [4:0]  sequence_number;
 
             always @(posedge clk) begin
                 if (push_slot[slot]) begin
                     handle <= req_handle;
                     tag <= req_tag;
+                    sequence_number <= push_count;
                 end
             end
 
             assign compare_handle[slot] = handle;
             assign tag_held[slot] = tag;
+            assign sequence_held[slot] = sequence_number;
         end
     endgenerate
 
@@ -171,16 +182,15 @@ module ems_request_queue (
     // A credit is taken at the grant and given back when the word enters the
     // return register. The grant is charged one cycle late to keep it off the
     // allocation path.
-    assign credit_next = (granted_last & ~credit_return) ? {1'b0, credit[4:1]} :
-                         ((credit_return & ~granted_last) ? {credit[3:0], 1'b1} : credit);
+    assign credit_next = (granted_last & ~credit_return) ? {1'b0, credit[CREDITS-1:1]} :
+                         ((credit_return & ~granted_last) ? {credit[CREDITS-2:0], 1'b1} : credit);
 
     // Need for words
-    // Five credits cover the two words that are always on their way at full
-    // rate and three in the return buffer. Two free credits mean the buffer is
-    // running down, and three (the last grant not yet charged) that it is
-    // nearly empty.
-    assign urgent = credit[1] & ~granted_last;
-    assign critical = credit[2];
+    // The credits cover the two words that are always on their way at full
+    // rate and a full return buffer. One word left in the buffer makes the
+    // port urgent, and none (the last grant not yet charged) critical.
+    assign urgent = credit[CREDITS-4] & ~granted_last;
+    assign critical = credit[CREDITS-3];
 
     // Next nomination, once for each outcome of the grant
     generate
@@ -195,9 +205,11 @@ module ems_request_queue (
             wire [15:0] slot_request [0:3];
             wire [7:0]  slot_address [0:3];
             wire [3:0]  slot_tag [0:3];
+            wire [4:0]  slot_sequence [0:3];
             wire [15:0] kept_request;
             wire [7:0]  kept_address;
             wire [3:0]  kept_tag;
+            wire [4:0]  kept_sequence;
 
             // Entry state. A grant always frees the nominee's entry.
             if (outcome == 1) begin : free
@@ -236,7 +248,7 @@ module ems_request_queue (
             // waits for a bank that is free in the next cycle. Holding earlier
             // or always makes the held ports meet at that bank and lose more
             // slots than it saves.
-            assign hold_oldest = ~credit_next[2] & overtaken_next[outcome][1] & |(oldest_kept & hazard[3:0] & ~busy_soon[3:0]);
+            assign hold_oldest = ~credit_next[CREDITS-3] & overtaken_next[outcome][1] & |(oldest_kept & hazard[3:0] & ~busy_soon[3:0]);
             assign has_credit = credit_next[1] | (credit_next[0] & (outcome == 0));
             assign gate = has_credit & ~hold_oldest;
             assign nominee_next[outcome] = {4{gate}} & first;
@@ -246,15 +258,18 @@ module ems_request_queue (
                 assign slot_request[slot] = first[slot] ? (16'd1 << {compare_handle[slot][11:10], compare_handle[slot][1:0]}) : 16'd0;
                 assign slot_address[slot] = first[slot] ? compare_handle[slot][9:2] : 8'd0;
                 assign slot_tag[slot] = first[slot] ? tag_held[slot] : 4'd0;
+                assign slot_sequence[slot] = first[slot] ? sequence_held[slot] : 5'd0;
             end
 
             assign kept_request = slot_request[0] | slot_request[1] | slot_request[2] | slot_request[3];
             assign kept_address = slot_address[0] | slot_address[1] | slot_address[2] | slot_address[3];
             assign kept_tag = slot_tag[0] | slot_tag[1] | slot_tag[2] | slot_tag[3];
+            assign kept_sequence = slot_sequence[0] | slot_sequence[1] | slot_sequence[2] | slot_sequence[3];
 
             assign request_next[outcome] = {16{gate}} & kept_request;
             assign address_next[outcome] = kept_address;
             assign tag_choice[outcome] = kept_tag;
+            assign sequence_choice[outcome] = kept_sequence;
         end
     endgenerate
 
@@ -285,15 +300,20 @@ module ems_request_queue (
     always @(posedge clk) begin
         nominee_address <= address_next[granted];
         nominee_tag <= tag_choice[granted];
+        nominee_sequence <= sequence_choice[granted];
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             granted_last <= 1'b0;
-            credit <= 5'b11111;
+            credit <= {CREDITS{1'b1}};
+            push_count <= 5'd0;
         end else begin
             granted_last <= granted;
             credit <= credit_next;
+            if (push) begin
+                push_count <= push_count + 5'd1;
+            end
         end
     end
 

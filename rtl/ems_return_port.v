@@ -1,12 +1,21 @@
 // Return path of one port: crossbar leg, return buffer and return register.
-// A word from a bank output register goes straight into the return register when
-// the register is free and the buffer empty, and waits in the three-entry buffer
-// otherwise. The word gives back its return credit as it enters the register,
-// which then sends the low and the high 64 bits in two consecutive cycles.
-module ems_return_port (
+// A word from a bank output register goes straight into the return register
+// when the register is free and the buffer empty, and waits in the buffer
+// otherwise. The buffer gives up its oldest word first, by the sequence number
+// that the request queue gave the read, so that the word the port's next header
+// vector waits for is not held behind younger words. A word gives back its
+// return credit as it enters the register, which then sends the low and the
+// high 64 bits in two consecutive cycles.
+module ems_return_port #(
+    parameter integer BUFFER = 6
+) (
     input  wire          clk,
     input  wire          rst_n,
     input  wire          scan_en,
+
+    // Grant of this port and the granted read's sequence number
+    input  wire          granted,
+    input  wire [4:0]    grant_sequence,
 
     // Bank output registers, bit b of bank_select set when bank b holds a word for this port
     input  wire [15:0]   bank_select,
@@ -23,10 +32,17 @@ module ems_return_port (
 
     reg [131:0] crossbar_word;
     reg [131:0] head_word;
-    reg [2:0]   buffer_full;
-    reg [2:0]   write_select;
-    reg [2:0]   read_select;
+    reg [BUFFER-1:0] buffer_full;
     reg [63:0]  high_half;
+
+    // Sequence numbers of the grants on their way through the banks
+    reg [2:0]   flight_valid;
+    reg [4:0]   sequence_granted;
+    reg [4:0]   sequence_command;
+    reg [4:0]   sequence_read;
+
+    // Bit BUFFER * j + i is set when entry j holds an older read than entry i
+    wire [BUFFER*BUFFER-1:0] older;
 
     wire         arrival;
     wire         second_beat;
@@ -36,11 +52,19 @@ module ems_return_port (
     wire         pop;
     wire [131:0] source_word;
     wire         register_clk;
-    wire [2:0]   buffer_clk;
-    wire [395:0] buffer_words;
+    wire [4:0]   arrival_sequence;
+    wire [BUFFER-1:0] free_below;
+    wire [BUFFER-1:0] write_select;
+    wire [BUFFER-1:0] read_select;
+    wire [BUFFER-1:0] buffer_clk;
+    wire [132*BUFFER-1:0] buffer_words;
+    wire [4:0]   entry_sequence [0:BUFFER-1];
 
     integer bank;
     integer index;
+
+    genvar entry;
+    genvar peer;
 
     // Crossbar leg
     always @(*) begin
@@ -54,6 +78,26 @@ module ems_return_port (
 
     assign arrival = |bank_select;
 
+    // Sequence numbers in flight
+    // A granted read reaches the bank output register three edges after its
+    // grant, with no stall on the way, so the number follows it here in
+    // registers instead of through the banks.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            flight_valid <= 3'b000;
+        end else begin
+            flight_valid <= {flight_valid[1:0], granted};
+        end
+    end
+
+    always @(posedge clk) begin
+        sequence_granted <= grant_sequence;
+        sequence_command <= sequence_granted;
+        sequence_read <= sequence_command;
+    end
+
+    assign arrival_sequence = sequence_read;
+
     // Flow
     assign second_beat = rsp_valid & ~rsp_last;
     assign buffered = |buffer_full;
@@ -62,11 +106,25 @@ module ems_return_port (
     assign push = arrival & (second_beat | buffered);
     assign credit_return = load;
 
-    // Return buffer, written and read in turn through one-hot pointers
-    genvar entry;
+    // Free entry for a push
+    // A full buffer only takes a word in a cycle that also pops, and the word
+    // then takes the entry being read.
+    assign free_below[0] = 1'b1;
+
     generate
-        for (entry = 0; entry < 3; entry = entry + 1) begin : buffer
+        for (entry = 1; entry < BUFFER; entry = entry + 1) begin : below
+            assign free_below[entry] = free_below[entry - 1] & buffer_full[entry - 1];
+        end
+    endgenerate
+
+    assign write_select = &buffer_full ? read_select : (free_below & ~buffer_full);
+
+    // Return buffer
+    generate
+        for (entry = 0; entry < BUFFER; entry = entry + 1) begin : buffer
             reg [131:0] word;
+            reg [4:0]   sequence_number;
+            wire [BUFFER-1:0] ahead;
 
             ems_clock_gate u_gate (
                 .clk         (clk),
@@ -77,31 +135,64 @@ module ems_return_port (
 
             always @(posedge buffer_clk[entry]) begin
                 word <= crossbar_word;
+                sequence_number <= arrival_sequence;
             end
 
             assign buffer_words[132 * entry +: 132] = word;
+            assign entry_sequence[entry] = sequence_number;
+
+            // Oldest entry
+            for (peer = 0; peer < BUFFER; peer = peer + 1) begin : pair
+                assign ahead[peer] = buffer_full[peer] & older[BUFFER * peer + entry];
+            end
+
+            assign read_select[entry] = buffer_full[entry] & ~|ahead;
+        end
+    endgenerate
+
+    // Age order
+    // At most CONTEXT_DEPTH reads of a port are outstanding, fewer than 16, so
+    // a read is older than another when the other's number is 1 to 15 ahead
+    // of its own, modulo 32. Bit (j, i) is written when either entry takes a
+    // word.
+    generate
+        for (entry = 0; entry < BUFFER; entry = entry + 1) begin : age
+            for (peer = 0; peer < BUFFER; peer = peer + 1) begin : pair
+                if (peer != entry) begin : other
+                    reg        entry_first;
+                    wire [4:0] arrival_lead;
+                    wire [4:0] entry_lead;
+
+                    assign arrival_lead = entry_sequence[peer] - arrival_sequence;
+                    assign entry_lead = arrival_sequence - entry_sequence[entry];
+
+                    always @(posedge clk) begin
+                        if (push & write_select[entry]) begin
+                            entry_first <= (arrival_lead != 5'd0) & ~arrival_lead[4];
+                        end else if (push & write_select[peer]) begin
+                            entry_first <= (entry_lead != 5'd0) & ~entry_lead[4];
+                        end
+                    end
+
+                    assign older[BUFFER * entry + peer] = entry_first;
+                end else begin : self
+                    assign older[BUFFER * entry + entry] = 1'b0;
+                end
+            end
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            buffer_full <= 3'b000;
-            write_select <= 3'b001;
-            read_select <= 3'b001;
+            buffer_full <= {BUFFER{1'b0}};
         end else begin
-            buffer_full <= (buffer_full & ~({3{pop}} & read_select)) | ({3{push}} & write_select);
-            if (push) begin
-                write_select <= {write_select[1:0], write_select[2]};
-            end
-            if (pop) begin
-                read_select <= {read_select[1:0], read_select[2]};
-            end
+            buffer_full <= (buffer_full & ~({BUFFER{pop}} & read_select)) | ({BUFFER{push}} & write_select);
         end
     end
 
     always @(*) begin
         head_word = 132'd0;
-        for (index = 0; index < 3; index = index + 1) begin
+        for (index = 0; index < BUFFER; index = index + 1) begin
             head_word = head_word | ({132{read_select[index]}} & buffer_words[132 * index +: 132]);
         end
     end
@@ -136,14 +227,16 @@ module ems_return_port (
         end
     end
 
-    // Five credits never hold more than three words in the buffer, because a
-    // credit comes back at most once in two cycles and takes four to return as
-    // a word. With all entries full, a word arrives only in a cycle that also
-    // pops, and it takes the entry being read.
+    // Checks
+    // The port's credits, two more than the buffer's entries, never hold more
+    // words than that in the buffer, because a credit comes back at most once
+    // in two cycles and takes four to return as a word. Every word arrives
+    // exactly three edges after its grant.
     always @(posedge clk) begin
         if (rst_n) begin
             assert (!(push && !pop && (&buffer_full)));
             assert ((bank_select & (bank_select - 16'd1)) == 16'd0);
+            assert (arrival == flight_valid[2]);
         end
     end
 

@@ -311,6 +311,7 @@ module ems_tb;
   real        lone_rate;
   bit         in_order;
   bit         balanced;
+  bit         independent;
   int         written_limit;
   int         bulk_count [PORTS];
   int         in_order_base [WRITE_PORTS];
@@ -773,6 +774,50 @@ module ems_tb;
     return wt_presented_ps[p][w] != 0 && wt_presented_ps[p][w] <= rise;
   endfunction
 
+  // Independent handles
+  // The written lists are unordered here. A notice draws from the unread handles of all four pipes
+  // whose last write was presented by its rising edge, each with the same chance, so that the
+  // notices of a port fall on the sixteen banks at random.
+  function automatic bit written_by(int pipe, int index, longint rise);
+    int w;
+    w = written_serial[pipe][index];
+    return wt_presented_ps[pipe][w] != 0 && wt_presented_ps[pipe][w] <= rise;
+  endfunction
+
+  function automatic int take_written(int pipe, int index);
+    int h;
+    int last;
+    h = written_handle[pipe][index];
+    last = (written_tail[pipe] - 1) % 1024;
+    written_handle[pipe][index] = written_handle[pipe][last];
+    written_serial[pipe][index] = written_serial[pipe][last];
+    written_tail[pipe]--;
+    return h;
+  endfunction
+
+  function automatic int draw_written(int k, longint rise);
+    int total;
+    int pick;
+    total = 0;
+    for (int pipe = 0; pipe < WRITE_PORTS; pipe++) begin
+      for (int i = written_head[pipe]; i < written_tail[pipe]; i++) begin
+        if (written_by(pipe, i % 1024, rise)) total++;
+      end
+    end
+    if (total == 0) return -1;
+
+    pick = below(k, total);
+    for (int pipe = 0; pipe < WRITE_PORTS; pipe++) begin
+      for (int i = written_head[pipe]; i < written_tail[pipe]; i++) begin
+        if (written_by(pipe, i % 1024, rise)) begin
+          if (pick == 0) return take_written(pipe, i % 1024);
+          pick--;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
   // Generated traffic
   function automatic bit bulk_notice(int k, longint rise,
                                      output bit rising_valid, output bit [31:0] rising_data,
@@ -793,26 +838,34 @@ module ems_tb;
       if (saturated_cycle[k] < 0) saturated_cycle[k] = core_cycle;
       return 1'b0;
     end
-    pipe = balanced ? (k + bulk_count[k]) % WRITE_PORTS : below(k, WRITE_PORTS);
-    if (in_order) begin
-      index = in_order_base[pipe] + 2 * bulk_count[k] + k / WRITE_PORTS;
-      if (index >= port_posted[pipe] || wt_presented_ps[pipe][index] == 0 || wt_presented_ps[pipe][index] > rise) begin
+    if (independent) begin
+      h = draw_written(k, rise);
+      if (h < 0) begin
         starved[k]++;
         return 1'b0;
       end
-      h = wt_handle[pipe][index];
     end else begin
-      if (written_head[pipe] == written_tail[pipe]) begin
-        starved[k]++;
-        return 1'b0;
+      pipe = balanced ? (k + bulk_count[k]) % WRITE_PORTS : below(k, WRITE_PORTS);
+      if (in_order) begin
+        index = in_order_base[pipe] + 2 * bulk_count[k] + k / WRITE_PORTS;
+        if (index >= port_posted[pipe] || wt_presented_ps[pipe][index] == 0 || wt_presented_ps[pipe][index] > rise) begin
+          starved[k]++;
+          return 1'b0;
+        end
+        h = wt_handle[pipe][index];
+      end else begin
+        if (written_head[pipe] == written_tail[pipe]) begin
+          starved[k]++;
+          return 1'b0;
+        end
+        w = written_serial[pipe][written_head[pipe] % 1024];
+        if (wt_presented_ps[pipe][w] == 0 || wt_presented_ps[pipe][w] > rise) begin
+          starved[k]++;
+          return 1'b0;
+        end
+        h = written_handle[pipe][written_head[pipe] % 1024];
+        written_head[pipe]++;
       end
-      w = written_serial[pipe][written_head[pipe] % 1024];
-      if (wt_presented_ps[pipe][w] == 0 || wt_presented_ps[pipe][w] > rise) begin
-        starved[k]++;
-        return 1'b0;
-      end
-      h = written_handle[pipe][written_head[pipe] % 1024];
-      written_head[pipe]++;
     end
     framing = framing_rate > 0.0 && chance(k, framing_rate);
     s = post_notice(k, {draw(k), draw(k)[19:0], h[11:0]}, 1'b1, !framing);
@@ -955,10 +1008,38 @@ module ems_tb;
     if (handle_state[h] != IN_FLIGHT) handle_state[h] = WRITTEN;
   endfunction
 
+  // When the written list is full, the port writes one of its unread handles again. The entry
+  // takes the serial of the new write, so that a notice waits for that write and expects its context.
+  function automatic void independent_write(int p, longint edge_ps);
+    int h;
+    int s;
+    int index;
+    if (written_tail[p] - written_head[p] >= written_limit) begin
+      index = (written_head[p] + below(8 + p, written_tail[p] - written_head[p])) % 1024;
+      h = written_handle[p][index];
+      s = post_write(p, h[11:0], random_context());
+      present_write(p, s, edge_ps);
+      written_serial[p][index] = s;
+      return;
+    end
+
+    h = take_free(p);
+    if (h < 0) return;
+    s = post_write(p, h[11:0], random_context());
+    present_write(p, s, edge_ps);
+    written_handle[p][written_tail[p] % 1024] = h;
+    written_serial[p][written_tail[p] % 1024] = s;
+    written_tail[p]++;
+  endfunction
+
   function automatic void bulk_write(int p, longint edge_ps);
     int h;
     int s;
     if (!chance(8 + p, write_rate)) return;
+    if (independent) begin
+      independent_write(p, edge_ps);
+      return;
+    end
     if (in_order) begin
       h = p * 1024 + (port_posted[p] - in_order_base[p]) % 1024;
       if (handle_state[h] != FREE) return;
@@ -2083,10 +2164,14 @@ module ems_tb;
     int waited;
     bit [31:0] result;
     in_order = figure_name == "cycles_per_vector";
+    independent = figure_name == "cycles_per_vector_independent";
     balanced = 1'b1;
     notice_rate = 1.0;
     write_rate = 1.0;
-    written_limit = 96;
+
+    // Independent handles fill their written lists in the 64 cycles before the lanes start, so
+    // that the write ports also write unread handles again.
+    written_limit = independent ? 64 : 96;
     for (int p = 0; p < WRITE_PORTS; p++) in_order_base[p] = port_posted[p];
     for (int k = 0; k < PORTS; k++) ready_mode[k] = READY_HIGH;
 
@@ -3150,6 +3235,7 @@ module ems_tb;
     lone_rate = 0.0;
     in_order = 1'b0;
     balanced = 1'b0;
+    independent = 1'b0;
     written_limit = 64;
     model_sticky = '0;
     for (int k = 0; k < PORTS; k++) begin
@@ -3261,7 +3347,7 @@ module ems_tb;
     core_period = period_ns * 1000.0;
     core_start = 2000;
     lane_ps = 1666.7;
-    if (test_name == "workload" || test_name == "random_handles") begin
+    if (test_name == "workload" || test_name == "random_handles" || test_name == "independent_handles") begin
       // The lanes run 0.94% fast, within the clock's tolerance, so that the credit loop and not the lane paces the port.
       lane_ps = 1651.0;
     end
@@ -3330,6 +3416,7 @@ module ems_tb;
     case (test_name)
       "workload": throughput("cycles_per_vector");
       "random_handles": throughput("cycles_per_vector_random");
+      "independent_handles": throughput("cycles_per_vector_independent");
       "backpressure": backpressure();
       "race", "ecc", "errors", "ring": begin
         for (int k = 0; k < PORTS; k++) ready_mode[k] = READY_HIGH;

@@ -5,8 +5,8 @@ const
   BANKS: 1;
   HANDLES: 2;
   QUEUE_DEPTH: 2;
-  CREDITS: 5;
-  BUFFER_DEPTH: 3;
+  CREDITS: 8;
+  BUFFER_DEPTH: 6;
   DRAIN_CYCLES: 13;
 
   -- Counterexample runs leave out the drain so that their traces show every edge
@@ -330,8 +330,8 @@ begin
 
   -- need classes, with the last grant not yet charged
   for p: port_t do
-    urgent[p] := t.queue[p].credit >= 2 & !t.queue[p].granted_last;
-    critical[p] := t.queue[p].credit >= 3;
+    urgent[p] := t.queue[p].credit >= CREDITS - 3 & !t.queue[p].granted_last;
+    critical[p] := t.queue[p].credit >= CREDITS - 2;
     granted[p] := false;
   endfor;
 

@@ -6,6 +6,8 @@ module ems_probe;
   localparam int PORTS = 8;
   localparam int PIPES = 4;
   localparam int CREDIT = 16;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int RETURN_BUFFER = 6;
   localparam int WRITTEN_LIMIT = 96;
   localparam int WAIT_BINS = 32;
   localparam int LATENCY_BINS = 64;
@@ -138,27 +140,27 @@ module ems_probe;
   logic        tap_beat_valid [PORTS];
   logic        tap_beat_last [PORTS];
   logic [3:0]  tap_beat_tag [PORTS];
-  logic [3:0]  tap_queue_valid [PORTS];
-  logic [3:0]  tap_queue_blocked [PORTS];
-  logic [3:0]  tap_queue_passed [PORTS];
-  logic [3:0]  tap_queue_nominee [PORTS];
-  logic [11:0] tap_queue_handle [PORTS][4];
-  logic [3:0]  tap_queue_tag [PORTS][4];
+  logic [QUEUE_DEPTH-1:0] tap_queue_valid [PORTS];
+  logic [QUEUE_DEPTH-1:0] tap_queue_blocked [PORTS];
+  logic [QUEUE_DEPTH-1:0] tap_queue_passed [PORTS];
+  logic [QUEUE_DEPTH-1:0] tap_queue_nominee [PORTS];
+  logic [11:0] tap_queue_handle [PORTS][QUEUE_DEPTH];
+  logic [3:0]  tap_queue_tag [PORTS][QUEUE_DEPTH];
   logic        tap_hold [PORTS];
   // The queue keeps these only as next-state values, so the probe registers them
-  logic [3:0]  tap_busy_next [PORTS];
+  logic [QUEUE_DEPTH-1:0] tap_busy_next [PORTS];
 
   // A pushed request's bank has a write in wi
   function automatic logic new_busy(logic [11:0] handle, logic [3:0] wi_owned, logic [39:0] wi_handle_low);
     return wi_owned[handle[11:10]] && (wi_handle_low[10 * handle[11:10] +: 2] == handle[1:0]);
   endfunction
   logic        tap_has_credit [PORTS];
-  logic [4:0]  tap_credit [PORTS];
+  logic [RETURN_BUFFER+1:0] tap_credit [PORTS];
   logic        tap_granted [PORTS];
   logic [3:0]  tap_nominee_tag [PORTS];
   logic        tap_load [PORTS];
   logic        tap_second_beat [PORTS];
-  logic [2:0]  tap_buffer_full [PORTS];
+  logic [RETURN_BUFFER-1:0] tap_buffer_full [PORTS];
   logic        tap_rsp_valid [PORTS];
   logic        tap_rsp_last [PORTS];
   logic [3:0]  tap_rsp_tag [PORTS];
@@ -180,21 +182,17 @@ module ems_probe;
   assign tap_queue_valid[K] = dut.queue[K].u_queue.entry_valid; \
   assign tap_queue_blocked[K] = dut.queue[K].u_queue.entry_blocked; \
   always @(posedge core_clk) begin \
-    tap_queue_passed[K] <= !dut.core_sync_rst_n || dut.port_granted[K] ? 4'd0 : dut.queue[K].u_queue.sit_out; \
-    tap_busy_next[K] <= !dut.core_sync_rst_n ? 4'd0 \
-        : (dut.queue[K].u_queue.push_slot & {4{new_busy(dut.queue[K].u_queue.req_handle, \
+    tap_queue_passed[K] <= !dut.core_sync_rst_n || dut.port_granted[K] ? '0 : dut.queue[K].u_queue.sit_out; \
+    tap_busy_next[K] <= !dut.core_sync_rst_n ? '0 \
+        : (dut.queue[K].u_queue.push_slot & {QUEUE_DEPTH{new_busy(dut.queue[K].u_queue.req_handle, \
             dut.queue[K].u_queue.wi_owned, dut.queue[K].u_queue.wi_handle_low)}}) \
-        | (~dut.queue[K].u_queue.push_slot & dut.queue[K].u_queue.busy_soon[3:0]); \
+        | (~dut.queue[K].u_queue.push_slot & dut.queue[K].u_queue.busy_soon); \
   end \
   assign tap_queue_nominee[K] = dut.queue[K].u_queue.nominee; \
-  assign tap_queue_handle[K][0] = dut.queue[K].u_queue.entry[0].handle; \
-  assign tap_queue_handle[K][1] = dut.queue[K].u_queue.entry[1].handle; \
-  assign tap_queue_handle[K][2] = dut.queue[K].u_queue.entry[2].handle; \
-  assign tap_queue_handle[K][3] = dut.queue[K].u_queue.entry[3].handle; \
-  assign tap_queue_tag[K][0] = dut.queue[K].u_queue.entry[0].tag; \
-  assign tap_queue_tag[K][1] = dut.queue[K].u_queue.entry[1].tag; \
-  assign tap_queue_tag[K][2] = dut.queue[K].u_queue.entry[2].tag; \
-  assign tap_queue_tag[K][3] = dut.queue[K].u_queue.entry[3].tag; \
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : queue_entry``K \
+    assign tap_queue_handle[K][slot] = dut.queue[K].u_queue.entry[slot].handle; \
+    assign tap_queue_tag[K][slot] = dut.queue[K].u_queue.entry[slot].tag; \
+  end \
   assign tap_hold[K] = ~dut.queue[K].u_queue.critical & dut.queue[K].u_queue.overtaken[1] \
       & |(dut.queue[K].u_queue.oldest & dut.queue[K].u_queue.entry_blocked & ~tap_busy_next[K]); \
   assign tap_has_credit[K] = dut.queue[K].u_queue.credit[1] \
@@ -246,6 +244,11 @@ module ems_probe;
   bit     lanes_on;
   bit     writes_on;
   bit     random_handles;
+  bit     independent;
+  bit     shared;
+  bit     rated;
+  bit     ready_low_first;
+  bit     ready_released;
   bit     random_ready;
   bit     hot_bank;
   bit     measuring;
@@ -286,11 +289,13 @@ module ems_probe;
   int     written_head [PIPES];
   int     written_count [PIPES];
   int     next_in_order [PIPES];
+  int     handle_users [4096];
 
   function automatic void reset_handles();
     for (int h = 0; h < 4096; h++) begin
       handle_state[h] = FREE;
       handle_edge[h] = 0;
+      handle_users[h] = 0;
     end
     for (int p = 0; p < PIPES; p++) begin
       for (int i = 0; i < 1024; i++) free_pool[p][i] = p * 1024 + i;
@@ -323,6 +328,10 @@ module ems_probe;
   endfunction
 
   function automatic void release_handle(int h);
+    if (shared) begin
+      if (handle_users[h] > 0) handle_users[h]--;
+      return;
+    end
     if (handle_state[h] != IN_FLIGHT) return;
     handle_state[h] = FREE;
     if (random_handles) begin
@@ -335,6 +344,8 @@ module ems_probe;
   // Lanes
   // The traffic manager sends a notice at every rising edge while it holds
   // credit, taking the pipes in turn and each pipe's handles in write order.
+  // In the independent run it draws each handle at random from every written
+  // handle instead, so that several of a port's reads can fall on one bank.
 
   int     outstanding [PORTS];
   int     sent [PORTS];
@@ -387,9 +398,24 @@ module ems_probe;
     return position - $floor(position);
   endfunction
 
+  // One written handle at random, as a pipe and an index into its list, that
+  // was written before the notice's rising edge
+  function automatic bit draw_written(longint rise, output int p, output int index);
+    int total;
+    int pick;
+    total = 0;
+    for (int q = 0; q < PIPES; q++) total += written_count[q];
+    if (total == 0) return 1'b0;
+    pick = below(total);
+    for (p = 0; p < PIPES - 1 && pick >= written_count[p]; p++) pick -= written_count[p];
+    index = pick;
+    return handle_edge[written[p][index]] <= rise;
+  endfunction
+
   function automatic void lane_decide(int k, longint rise, output bit valid, output bit [63:0] notice);
     int p;
     int h;
+    int index;
     valid = 1'b0;
     notice = {draw(), draw()};
     if (!lanes_on) return;
@@ -398,18 +424,30 @@ module ems_probe;
       return;
     end
     if (isolated_gap > 0 && isolated_base + longint'(sent[k] * isolated_gap + 5 * k) > cycle) return;
-    p = (k + sent[k]) % PIPES;
-    if (written_count[p] == 0) return;
-    h = written[p][written_head[p]];
-    if (handle_edge[h] > rise) return;
+    if (independent) begin
+      if (!draw_written(rise, p, index)) return;
+      h = written[p][index];
+    end else begin
+      p = (k + sent[k]) % PIPES;
+      if (written_count[p] == 0) return;
+      h = written[p][written_head[p]];
+      if (handle_edge[h] > rise) return;
+    end
     if (outstanding[k] >= CREDIT) begin
       if (saturated_cycle[k] < 0) saturated_cycle[k] = cycle;
       credit_wait_cycle[k] = cycle;
       return;
     end
-    written_head[p] = (written_head[p] + 1) % WRITTEN_LIMIT;
-    written_count[p]--;
-    handle_state[h] = IN_FLIGHT;
+    if (shared) begin
+      handle_users[h]++;
+    end else if (independent) begin
+      written_count[p]--;
+      written[p][index] = written[p][written_count[p]];
+    end else begin
+      written_head[p] = (written_head[p] + 1) % WRITTEN_LIMIT;
+      written_count[p]--;
+    end
+    if (!shared) handle_state[h] = IN_FLIGHT;
     outstanding[k]++;
     sent[k]++;
     notice[11:0] = h[11:0];
@@ -433,7 +471,8 @@ module ems_probe;
         if (k == 1) #(2300 + CORE_HIGH + (seed % 2) * (CORE_HIGH + CORE_LOW));
         else #(2300 + (k / 2) * (CORE_HIGH + CORE_LOW));
       end else begin
-        quarter = '{LANE_QUARTER, LANE_QUARTER - 1, LANE_QUARTER, LANE_QUARTER};
+        if (rated) quarter = '{CORE_HIGH, CORE_LOW, CORE_HIGH, CORE_LOW};
+        else quarter = '{LANE_QUARTER, LANE_QUARTER - 1, LANE_QUARTER, LANE_QUARTER};
         #(2000 + longint'(LANE_PERIOD * lane_phase(k)));
       end
       forever begin
@@ -495,12 +534,12 @@ module ems_probe;
     bit [11:0] h;
     int pipe;
     if (tap_granted[k]) return CAUSE_GRANT;
-    if (tap_queue_valid[k] != 4'd0) begin
+    if (tap_queue_valid[k] != '0) begin
       if (!tap_has_credit[k]) return CAUSE_NO_CREDIT;
-      if (tap_queue_nominee[k] != 4'd0) return CAUSE_ROUND_ROBIN;
+      if (tap_queue_nominee[k] != '0) return CAUSE_ROUND_ROBIN;
       if (tap_hold[k]) return CAUSE_HOLD;
       oldest = -1;
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         if (tap_queue_valid[k][slot]
             && (oldest < 0 || push_cycle[k][tap_queue_tag[k][slot]] < push_cycle[k][tap_queue_tag[k][oldest]])) begin
           oldest = slot;
@@ -569,13 +608,13 @@ module ems_probe;
     // Sit-outs, and those after which the port nominates nothing
     if (measuring && |tap_queue_passed[k]) begin
       sit_outs++;
-      if (tap_queue_nominee[k] == 4'd0) sit_outs_without_nominee++;
+      if (tap_queue_nominee[k] == '0) sit_outs_without_nominee++;
     end
 
     // Wait limit
     // Each queued read is checked as it passes the limit, so one that is
     // never granted fails as well.
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       if (tap_queue_valid[k][slot] && cycle - push_cycle[k][tap_queue_tag[k][slot]] == longint'(WAIT_LIMIT + 1)) begin
         waits_over_limit++;
         if (waits_over_limit <= 5) begin
@@ -637,7 +676,7 @@ module ems_probe;
                      tap_w0_valid[pipe] && int'(tap_w0_handle[10 * pipe +: 2]) == watch_bank % 4,
                      tap_w1_valid[pipe] && int'(tap_w1_handle[10 * pipe +: 2]) == watch_bank % 4);
     for (int k = 0; k < PORTS; k++) begin
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         if (tap_queue_valid[k][slot] && int'({tap_queue_handle[k][slot][11:10], tap_queue_handle[k][slot][1:0]}) == watch_bank) begin
           line = {line, $sformatf(" p%0d.%0d%s%s%s%s", k, slot, tap_queue_blocked[k][slot] ? "b" : "",
                                   tap_queue_nominee[k][slot] ? "n" : "", tap_bank_grant[8 * watch_bank + k] ? "*" : "",
@@ -663,6 +702,13 @@ module ems_probe;
 
   always @(negedge core_clk) begin
     int h;
+    int index;
+    if (ready_low_first && lanes_on && !ready_released) begin
+      ready_released = 1'b1;
+      for (int k = 0; k < PORTS; k++) begin
+        if (outstanding[k] < CREDIT) ready_released = 1'b0;
+      end
+    end
     if (watch_bank >= 0 && cycle >= watch_from && cycle <= watch_to) watch();
     for (int k = 0; k < PORTS; k++) measure_port(k);
 
@@ -677,7 +723,7 @@ module ems_probe;
           vector_cycle[k].push_back(cycle + 1);
         end
       end
-      hv_ready[k] = random_ready ? draw() % 2 == 0 : 1'b1;
+      hv_ready[k] = random_ready ? draw() % 2 == 0 : !ready_low_first || ready_released;
     end
 
     for (int p = 0; p < PIPES; p++) begin
@@ -699,6 +745,30 @@ module ems_probe;
           handle_edge[h] = $time + longint'(CORE_LOW);
           written[p][(written_head[p] + written_count[p]) % WRITTEN_LIMIT] = h;
           written_count[p]++;
+        end else if (shared && written_count[p] > 0) begin
+          // A full pool gives up a handle that no port holds for a fresh one
+          index = below(written_count[p]);
+          h = written[p][index];
+          if (handle_users[h] == 0) begin
+            handle_state[h] = FREE;
+            free_pool[p][free_count[p]] = h;
+            free_count[p]++;
+            written_count[p]--;
+            written[p][index] = written[p][written_count[p]];
+            h = next_write(p);
+            if (h >= 0) begin
+              wr_valid[p] = 1'b1;
+              wr_handle[p] = h[11:0];
+              handle_state[h] = WRITTEN;
+              handle_edge[h] = $time + longint'(CORE_LOW);
+              written[p][written_count[p]] = h;
+              written_count[p]++;
+            end
+          end
+        end else if (independent && written_count[p] > 0) begin
+          // Keep the pipe writing in every cycle
+          wr_valid[p] = 1'b1;
+          wr_handle[p] = written[p][below(written_count[p])][11:0];
         end
       end
     end
@@ -1063,6 +1133,11 @@ module ems_probe;
     isolated_gap = 0;
     isolated_base = 0;
     random_handles = test_name != "in_order";
+    independent = test_name == "independent";
+    shared = independent && $test$plusargs("shared");
+    rated = $test$plusargs("rated");
+    ready_low_first = $test$plusargs("ready_low_first");
+    ready_released = 1'b0;
     random_ready = test_name == "backpressure";
     hot_bank = test_name == "hot_bank";
     waits_over_limit = 0;
@@ -1105,7 +1180,7 @@ module ems_probe;
 
     $display("PROBE RUN %s seed %0d", test_name, seed);
     case (test_name)
-      "in_order", "random": begin
+      "in_order", "random", "independent": begin
         full_load(6000 + 4 * window);
         report_throughput();
         report_waits();

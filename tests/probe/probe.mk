@@ -11,12 +11,18 @@ PROBE_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v
 PROBE_SOURCES := tests/probe/ems_probe.sv
 
 # Each run is test:seed
-# Random seeds 15 and 26 each lost one return slot, the first with the earlier request queue and
-# the second with the present one, so both stay in the list.
-PROBE_RUNS := isolated:1 in_order:1 random:1 random:2 random:3 random:15 random:26 hot_bank:1 hot_bank:2 \
-	backpressure:1 ring_reset:1
+# Random seeds 15 and 26 each lost one return slot with earlier return paths, and independent
+# seeds 10, 101 and 168 lost two to four, so they stay in the list.
+PROBE_RUNS := isolated:1 in_order:1 random:1 random:2 random:3 random:15 random:26 \
+	independent:10 independent:101 independent:168 hot_bank:1 hot_bank:2 backpressure:1 ring_reset:1
 
-.PHONY: probe
+# Seed sweeps of the independent run, each as variant:first:last
+PROBE_SWEEPS := plain:1:1000 shared:1:400 rated:1:100
+PROBE_SWEEP_ARGS_plain :=
+PROBE_SWEEP_ARGS_shared := +shared
+PROBE_SWEEP_ARGS_rated := +shared +rated +ready_low_first +window=6000
+
+.PHONY: probe probe-sweep
 
 $(PROBE_DIR)/obj/ems_probe: $(PROBE_RTL) $(PROBE_MODELS) $(PROBE_SOURCES) tests/probe/probe.mk
 	@test -n "$(PROBE_RTL)" || { echo "designs/ems.json names no RTL files"; exit 1; }
@@ -46,3 +52,31 @@ probe: $(PROBE_DIR)/obj/ems_probe
 	done; \
 	if [ $$status -ne 0 ]; then echo "PROBE FAIL"; exit 1; fi; \
 	echo "PROBE PASS"
+
+# Every seed of every sweep must pass, and the worst figure of each sweep is printed.
+probe-sweep: $(PROBE_DIR)/obj/ems_probe
+	@status=0; \
+	for sweep in $(PROBE_SWEEPS); do \
+	    variant=$${sweep%%:*}; range=$${sweep#*:}; first=$${range%%:*}; last=$${range##*:}; \
+	    dir=$(PROBE_DIR)/sweep_$$variant; rm -rf $$dir; mkdir -p $$dir; \
+	    case $$variant in \
+	        plain) args="$(PROBE_SWEEP_ARGS_plain)" ;; \
+	        shared) args="$(PROBE_SWEEP_ARGS_shared)" ;; \
+	        rated) args="$(PROBE_SWEEP_ARGS_rated)" ;; \
+	        *) echo "unknown sweep $$variant"; exit 1 ;; \
+	    esac; \
+	    seq $$first $$last | xargs -P $(THREADS) -I{} sh -c \
+	        "timeout 300 $< +verilator+seed+{} +test=independent +seed={} $$args > $$dir/{}.log 2>&1; echo \$$? > $$dir/{}.code"; \
+	    failed=0; \
+	    for seed in $$(seq $$first $$last); do \
+	        if [ "$$(cat $$dir/$$seed.code 2>/dev/null)" != 0 ] || [ "$$(grep -h '^PROBE \(PASS\|FAIL\)' $$dir/$$seed.log | tail -n 1)" != "PROBE PASS" ]; then \
+	            failed=$$((failed + 1)); echo "FAIL independent $$variant seed $$seed, see $$dir/$$seed.log"; \
+	        fi; \
+	    done; \
+	    worst=$$(cat $$dir/*.log | sed -n 's/^PROBE FIGURE cycles_per_vector //p' | sort -n | tail -n 1); \
+	    figures=$$(cat $$dir/*.log | grep -c '^PROBE FIGURE cycles_per_vector '); \
+	    echo "sweep $$variant seeds $$first to $$last: $$failed failed, $$figures figures, worst cycles_per_vector $$worst"; \
+	    if [ $$failed -ne 0 ] || [ "$$figures" -ne $$((last - first + 1)) ]; then status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "PROBE SWEEP FAIL"; exit 1; fi; \
+	echo "PROBE SWEEP PASS"
