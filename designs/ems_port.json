@@ -72,8 +72,7 @@
   "instance": "dut.u_port0",
   "plusargs": [
    "+test=workload",
-   "+test=random_handles +seed=1",
-   "+test=independent_handles +seed=172",
+   "+test=random_handles +seed=1 +independent_seed=172",
    "+test=backpressure +seed=2",
    "+test=backpressure +seed=3",
    "+test=race",

@@ -39,8 +39,7 @@ top_units = [
 bench_files = ["tb/ems_tb.sv"]
 runs = [
     "+test=workload",
-    "+test=random_handles +seed=1",
-    "+test=independent_handles +seed=172",
+    "+test=random_handles +seed=1 +independent_seed=172",
     "+test=backpressure +seed=2",
     "+test=backpressure +seed=3",
     "+test=race",

@@ -261,8 +261,8 @@ assertion and run on the design.
        ``ems_allocation_01``).
      - ``workload``, ``random_handles`` (2.0000), probe bench (lost return
        slots), bank pipeline model (return credit, checked at five credits)
-     - open: probe seed 26 still loses a slot, as in B1 (pending
-       ``probe_random_throughput``)
+     - open: the six-word buffer of D1 still loses a slot on one seed in
+       2,000 (pending ``probe_random_throughput``)
    * - S5
      - The ring master sends a read to this node and, in the next slots, a
        write to a packer map. The node, still busy with the read, has no
@@ -395,7 +395,8 @@ push, and a queue without the handle compare.
      - Probe bench, ``random`` with seeds 15 and 26, which are not in the
        probe's list of runs until this review. The bench runs
        ``random_handles`` with seed 1 only.
-     - open: seed 26 reads 2.0003 (pending ``probe_random_throughput``)
+     - closed for seed 26, which reads 2.0000 with the return buffer of D1;
+       the remaining miss is D1's
    * - B2
      - *Rugao-EMS plan*, Read latency, still places the crossbar at edge 5.
        The pipeline table now has the bank output register at edge 5 and the
@@ -626,3 +627,92 @@ tracks left by the power straps. The route stage's first run will decide.
      - Integration notes corrected.
      - Integration notes text
      - closed
+
+Review of the return buffer change
+----------------------------------
+
+Commit 1b51bb8 and the change after it gave each port's return buffer six
+words and eight credits, and a ring whose front takes a word older than the
+word there, by a five-bit number that the request queue gives each read (run
+record ``ems_return_01``). The change was reviewed from the requirements and
+the plan only, with a small model of one port's credits and buffer. The first
+row is the case that led to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 15 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - D1
+     - Random handles drawn on their own for every notice, all ports and
+       write ports loaded, lanes at 1651 ps. A run of writes to one bank
+       holds its reads while several ports queue for it, one port's four
+       queue entries all wait for that bank, and its three words of backlog
+       run out. The probe lost 2 to 5 slots on 12 of seeds 1 to 200 (worst
+       2.0010 cycles per vector), 10 of 200 with handles shared between
+       ports, and 1 of 40 at the rated lane clock.
+     - serious
+     - Six words of return buffer and eight credits, with the word that the
+       next header vector waits for put at the front of the buffer. A deeper
+       request queue, an age class at the bank, and holding the credit for
+       the oldest read did not help in the probe.
+     - Bench ``random_handles`` (its independent measurement, seed 172);
+       probe list and ``make probe-sweep``
+     - open: independent seed 1321 of 2,000 loses one slot (2.0003), pending
+       ``probe_random_throughput``
+   * - D2
+     - A port with six words waiting, no writes and no bank contention. Each
+       new read waits about 12 cycles in the buffer and reaches its second
+       beat about 19 cycles after its request, and 21 when an older read
+       granted two cycles after it goes in front. The plan's latency bound
+       excludes reads with words of their own port ahead of them, which the
+       specification does not say.
+     - serious
+     - None in the design. The channel carries one word every two cycles, so
+       a read behind k words of its own port waits 2k cycles at any buffer
+       size, and the throughput needs the backlog. The plan states the
+       condition under which the bound is measured.
+     - Probe ``isolated`` (8 cycles, no other read of the port)
+     - open: the reading of "without bank contention" is ours
+   * - D3
+     - The ``race`` run infers the order of grants under Allocation, rule 5
+       from the order of releases. With words put in front of younger ones,
+       a grant that broke the rule can give the same release order as one
+       that kept it, and a trial can pass as checked.
+     - minor
+     - Check the rule on grants (an assertion on the queue or the bank
+       command registers) instead of releases.
+     - ``race``, which passes on the change
+     - open
+   * - D4
+     - The plan's cell figures predate the change, its total of 160,000 does
+       not say that it counts placed cells, and its size check names no
+       ceiling.
+     - minor
+     - Plan corrected with the synthesis of the change and the limit's
+       ceiling of 38,000 cells.
+     - Plan text, run ``ems_return_01``
+     - closed
+   * - D5
+     - Reads A and B of one port requested in consecutive cycles without
+       contention. B finds A's second beat in the return register, waits a
+       cycle in the buffer and reaches the partition's response register in
+       9 cycles, against the plan's 8.
+     - minor
+     - Plan corrected: the bound counts reads with no word of their own port
+       ahead of them in the return buffer or the return register.
+     - Plan text
+     - closed
+
+The review also asked which edges load the number registers, what happens when
+a full buffer pops and takes a word in one cycle, and where the number travels.
+The plan now says that the registers load at the grant edge and the two after
+it, that the word takes the entry being read, and that the number stays in the
+request queue's entry and nominee register and then in the registers beside
+the return buffer. The fallback of a bank output queue would make the grant's
+latency vary, so it would carry the number with the word.

@@ -185,10 +185,10 @@ grant's outcome.
      - 4
      - 2
    * - Return credits per port
-     - 5
+     - 8
      - 5
    * - Return buffer entries per port
-     - 3
+     - 6
      - 3
    * - Write ports
      - 4
@@ -200,9 +200,14 @@ to one holds reads of the other only through the bank compare with w0, so the
 handle and bank compares are checked apart. Two queue entries let a port
 nominate a younger request past a blocked older one, let a losing nominee sit
 out while the other entry is eligible, and let the oldest entry be overtaken
-twice as younger entries come and go. The credits and the return buffer are
-the design's, so a port is urgent and critical at the design's counts and the
-buffer is checked at its real depth.
+twice as younger entries come and go. A port is urgent with one word left in
+its buffer and critical with none, counted from the empty end, so five credits
+and three entries check the same class rules as the design's eight and six.
+At the design's sizes the model found no error in 7,723,563 states, but it
+took 618 s, past the time limit of ``make model``. The model counts the words
+in a return buffer and leaves out their order, which the design keeps as a
+ring with the word that a header vector waits for put at the front. No
+property of the model reads that order, since every word carries its tag.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +357,8 @@ We also ran these configurations by hand. They are not part of ``make model``.
      - Outcome
    * - As built, drain within 12 edges
      - Drain check fails, so 13 edges is the bound at these sizes
+   * - The design's 8 credits and 6 buffer entries, drain within 19 edges
+     - No error, 7,723,563 states in 618 s on four threads
    * - ``SIT_OUT_FROM_NEXT_BLOCKED`` and ``CHECK_SIT_OUT_NOMINEE``, drain
        check off, 2 banks and 3 handles
      - Stopped at 600 s with 10.0 million states explored, undecided

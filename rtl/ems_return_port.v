@@ -1,11 +1,11 @@
 // Return path of one port: crossbar leg, return buffer and return register.
 // A word from a bank output register goes straight into the return register
 // when the register is free and the buffer empty, and waits in the buffer
-// otherwise. The buffer gives up its oldest word first, by the sequence number
-// that the request queue gave the read, so that the word the port's next header
-// vector waits for is not held behind younger words. A word gives back its
-// return credit as it enters the register, which then sends the low and the
-// high 64 bits in two consecutive cycles.
+// otherwise. The buffer is a ring read at its front. A word goes in at the
+// back, unless its read is older than the front word's, by the sequence number
+// that the request queue gave each read, and then it goes in front. A word
+// gives back its return credit as it enters the register, which then sends the
+// low and the high 64 bits in two consecutive cycles.
 module ems_return_port #(
     parameter integer BUFFER = 6
 ) (
@@ -34,6 +34,7 @@ module ems_return_port #(
     reg [131:0] head_word;
     reg [BUFFER-1:0] buffer_full;
     reg [63:0]  high_half;
+    reg [4:0]   compare_sequence;
 
     // Sequence numbers of the grants on their way through the banks
     reg [2:0]   flight_valid;
@@ -41,8 +42,9 @@ module ems_return_port #(
     reg [4:0]   sequence_command;
     reg [4:0]   sequence_read;
 
-    // Bit BUFFER * j + i is set when entry j holds an older read than entry i
-    wire [BUFFER*BUFFER-1:0] older;
+    // Front and back of the ring
+    reg [BUFFER-1:0] read_select;
+    reg [BUFFER-1:0] write_select;
 
     wire         arrival;
     wire         second_beat;
@@ -53,9 +55,13 @@ module ems_return_port #(
     wire [131:0] source_word;
     wire         register_clk;
     wire [4:0]   arrival_sequence;
-    wire [BUFFER-1:0] free_below;
-    wire [BUFFER-1:0] write_select;
-    wire [BUFFER-1:0] read_select;
+    wire [BUFFER-1:0] front_after_pop;
+    wire [BUFFER-1:0] front_before;
+    wire [BUFFER-1:0] insert_select;
+    wire [BUFFER-1:0] entry_select;
+    wire [4:0]   lead;
+    wire         survivors;
+    wire         front_push;
     wire [BUFFER-1:0] buffer_clk;
     wire [132*BUFFER-1:0] buffer_words;
     wire [4:0]   entry_sequence [0:BUFFER-1];
@@ -64,7 +70,6 @@ module ems_return_port #(
     integer index;
 
     genvar entry;
-    genvar peer;
 
     // Crossbar leg
     always @(*) begin
@@ -79,9 +84,10 @@ module ems_return_port #(
     assign arrival = |bank_select;
 
     // Sequence numbers in flight
-    // A granted read reaches the bank output register three edges after its
-    // grant, with no stall on the way, so the number follows it here in
-    // registers instead of through the banks.
+    // A granted word reaches this port from the bank output register three
+    // edges after its grant, with no stall on the way, so the number follows
+    // it here in registers, loaded at the grant edge and the two after it,
+    // instead of through the banks.
     always @(posedge clk) begin
         if (!rst_n) begin
             flight_valid <= 3'b000;
@@ -106,29 +112,31 @@ module ems_return_port #(
     assign push = arrival & (second_beat | buffered);
     assign credit_return = load;
 
-    // Free entry for a push
-    // A full buffer only takes a word in a cycle that also pops, and the word
-    // then takes the entry being read.
-    assign free_below[0] = 1'b1;
-
-    generate
-        for (entry = 1; entry < BUFFER; entry = entry + 1) begin : below
-            assign free_below[entry] = free_below[entry - 1] & buffer_full[entry - 1];
-        end
-    endgenerate
-
-    assign write_select = &buffer_full ? read_select : (free_below & ~buffer_full);
+    // Place of a push
+    // Header vectors leave in notice order, so the word that the port's next
+    // vector waits for is older than every word in the buffer when it comes,
+    // and goes in front of what stays after this cycle's pop. At most
+    // CONTEXT_DEPTH reads of a port are outstanding, fewer than 16, so a read
+    // is older than another exactly when the other's number is 1 to 15 ahead
+    // of its own, modulo 32. A full buffer only takes a word in a cycle that
+    // also pops, and the word then takes the entry being read.
+    assign front_after_pop = {read_select[BUFFER-2:0], read_select[BUFFER-1]};
+    assign front_before = {read_select[0], read_select[BUFFER-1:1]};
+    assign survivors = |(buffer_full & ~({BUFFER{pop}} & read_select));
+    assign lead = compare_sequence - arrival_sequence;
+    assign front_push = push & survivors & ~lead[4];
+    assign insert_select = pop ? read_select : front_before;
+    assign entry_select = front_push ? insert_select : write_select;
 
     // Return buffer
     generate
         for (entry = 0; entry < BUFFER; entry = entry + 1) begin : buffer
             reg [131:0] word;
             reg [4:0]   sequence_number;
-            wire [BUFFER-1:0] ahead;
 
             ems_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push & write_select[entry]),
+                .enable      (push & entry_select[entry]),
                 .test_enable (scan_en),
                 .gated_clk   (buffer_clk[entry])
             );
@@ -140,53 +148,32 @@ module ems_return_port #(
 
             assign buffer_words[132 * entry +: 132] = word;
             assign entry_sequence[entry] = sequence_number;
-
-            // Oldest entry
-            for (peer = 0; peer < BUFFER; peer = peer + 1) begin : pair
-                assign ahead[peer] = buffer_full[peer] & older[BUFFER * peer + entry];
-            end
-
-            assign read_select[entry] = buffer_full[entry] & ~|ahead;
         end
     endgenerate
 
-    // Age order
-    // At most CONTEXT_DEPTH reads of a port are outstanding, fewer than 16, so
-    // a read is older than another when the other's number is 1 to 15 ahead
-    // of its own, modulo 32. Bit (j, i) is written when either entry takes a
-    // word.
-    generate
-        for (entry = 0; entry < BUFFER; entry = entry + 1) begin : age
-            for (peer = 0; peer < BUFFER; peer = peer + 1) begin : pair
-                if (peer != entry) begin : other
-                    reg        entry_first;
-                    wire [4:0] arrival_lead;
-                    wire [4:0] entry_lead;
-
-                    assign arrival_lead = entry_sequence[peer] - arrival_sequence;
-                    assign entry_lead = arrival_sequence - entry_sequence[entry];
-
-                    always @(posedge clk) begin
-                        if (push & write_select[entry]) begin
-                            entry_first <= (arrival_lead != 5'd0) & ~arrival_lead[4];
-                        end else if (push & write_select[peer]) begin
-                            entry_first <= (entry_lead != 5'd0) & ~entry_lead[4];
-                        end
-                    end
-
-                    assign older[BUFFER * entry + peer] = entry_first;
-                end else begin : self
-                    assign older[BUFFER * entry + entry] = 1'b0;
-                end
-            end
+    // Sequence number of the front word that stays
+    always @(*) begin
+        compare_sequence = 5'd0;
+        for (index = 0; index < BUFFER; index = index + 1) begin
+            compare_sequence = compare_sequence | ({5{(pop ? front_after_pop[index] : read_select[index])}} & entry_sequence[index]);
         end
-    endgenerate
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             buffer_full <= {BUFFER{1'b0}};
+            read_select <= {{BUFFER-1{1'b0}}, 1'b1};
+            write_select <= {{BUFFER-1{1'b0}}, 1'b1};
         end else begin
-            buffer_full <= (buffer_full & ~({BUFFER{pop}} & read_select)) | ({BUFFER{push}} & write_select);
+            buffer_full <= (buffer_full & ~({BUFFER{pop}} & read_select)) | ({BUFFER{push}} & entry_select);
+            if (front_push & ~pop) begin
+                read_select <= front_before;
+            end else if (pop & ~front_push) begin
+                read_select <= front_after_pop;
+            end
+            if (push & ~front_push) begin
+                write_select <= {write_select[BUFFER-2:0], write_select[BUFFER-1]};
+            end
         end
     end
 

@@ -204,6 +204,8 @@ module ems_tb;
   // Run control
   string  test_name;
   int     seed;
+  int     independent_seed;
+  bit     independent_follows;
   int     window;
   int     errors;
   int     phase;
@@ -213,6 +215,8 @@ module ems_tb;
   real    core_period;
   longint core_start;
   longint core_cycle;
+  longint core_steps;
+  longint cycle_offset;
   real    lane_period [PORTS];
   longint lane_start [PORTS];
   int     lane_on_core [PORTS];
@@ -1427,6 +1431,7 @@ module ems_tb;
   // Core side: sample the outputs and drive the inputs for the next rising edge.
   function automatic void core_step();
     longint first;
+    core_steps++;
     if (core_in_reset && !core_loss_done && core_cycle >= core_edge_after(core_fall_ps)) begin
       lose_in_flight();
       core_loss_done = 1'b1;
@@ -1811,24 +1816,44 @@ module ems_tb;
     ring_rise_ps = $time;
   endtask
 
-  // All resets at the start. Each rises away from its clock's edges.
+  // Initial reset schedule
+  // Each reset rises away from its clock's edges, and in the order core, lanes, ring.
+  function automatic void reset_schedule(output longint core_rise, output longint lane_rise [PORTS],
+                                         output longint ring_rise, output longint last);
+    longint t;
+    t = core_edge(12) + longint'(0.3 * core_period);
+    core_rise = t;
+    for (int k = 0; k < PORTS; k++) begin
+      if (lane_edge(k, 7 + k % 3) + longint'(0.35 * lane_period[k]) > t) t = lane_edge(k, 7 + k % 3) + longint'(0.35 * lane_period[k]);
+      lane_rise[k] = t;
+    end
+    if (ring_edge(4) + longint'(0.4 * ring_period) > t) t = ring_edge(4) + longint'(0.4 * ring_period);
+    ring_rise = t;
+    last = ring_edge(ring_edge_after(ring_rise) + 3);
+    for (int k = 0; k < PORTS; k++) begin
+      if (lane_edge(k, lane_edge_after(k, lane_rise[k]) + 3) > last) last = lane_edge(k, lane_edge_after(k, lane_rise[k]) + 3);
+    end
+  endfunction
+
   task automatic reset_all();
+    longint core_rise;
+    longint lane_rise [PORTS];
+    longint ring_rise;
     longint last;
     core_reset_fall();
     ring_reset_fall();
     for (int k = 0; k < PORTS; k++) lane_reset_fall(k, 1'b0);
-    wait_until(core_edge(12) + longint'(0.3 * core_period));
+    reset_schedule(core_rise, lane_rise, ring_rise, last);
+
+    wait_until(core_rise);
     core_reset_rise();
     for (int k = 0; k < PORTS; k++) begin
-      wait_until(lane_edge(k, 7 + k % 3) + longint'(0.35 * lane_period[k]));
+      wait_until(lane_rise[k]);
       lane_reset_rise(k);
     end
-    wait_until(ring_edge(4) + longint'(0.4 * ring_period));
+    wait_until(ring_rise);
     ring_reset_rise();
-    last = ring_edge(ring_edge_after(ring_rise_ps) + 3);
-    for (int k = 0; k < PORTS; k++) begin
-      if (lane_edge(k, lane_edge_after(k, lane_rise_ps[k]) + 3) > last) last = lane_edge(k, lane_edge_after(k, lane_rise_ps[k]) + 3);
-    end
+
     wait_until(last);
     @(negedge core_clk);
     checking = 1'b1;
@@ -2117,7 +2142,7 @@ module ems_tb;
     longint best;
     int start;
     int stop;
-    open_cycle = saturated_cycle[k] >= 0 ? saturated_cycle[k] + 64 : 1200;
+    open_cycle = saturated_cycle[k] >= 0 ? saturated_cycle[k] + 64 : 1200 + cycle_offset;
     start = 0;
     while (start < vector_count[k] && vector_cycle[k][start] < open_cycle) start++;
     stop = start + window - 1;
@@ -2196,6 +2221,95 @@ module ems_tb;
     $display("FIGURE %s %0.4f", figure_name, worst);
     if (worst > 2.0) error($sformatf("%s is %0.4f, above the goal of 2.0", figure_name, worst));
     check_registers();
+  endtask
+
+  // Independent handles after random handles
+  // The second measurement repeats +test=independent_handles from the cycle at which that run starts
+  // its traffic. It is moved by a whole number of core cycles that keeps the core_clk edges of the
+  // measurement the same distance apart, and the idle lanes take that run's phases, which
+  // stretches one rx_clk low phase by less than a lane cycle. The block is not reset, so its bank
+  // arbiters start where the first measurement left them.
+  function automatic longint standalone_start(int base);
+    longint saved [PORTS];
+    longint core_rise;
+    longint lane_rise [PORTS];
+    longint ring_rise;
+    longint last;
+    longint n;
+    saved = lane_start;
+    for (int k = 0; k < PORTS; k++) lane_start[k] = lane_phase(k, base, lane_period[k]);
+    reset_schedule(core_rise, lane_rise, ring_rise, last);
+    lane_start = saved;
+    n = core_edge_after(last) - 1;
+    if (core_fall(n) <= last) n++;
+    return n;
+  endfunction
+
+  function automatic bit edges_match(longint first, longint start, longint span);
+    for (longint j = 1; j < span; j++) begin
+      if (core_edge(start + j) - core_edge(first + j) != core_edge(start) - core_edge(first)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Tables as a fresh run has them
+  function automatic void restart_tables();
+    for (int k = 0; k < PORTS; k++) begin
+      lane_posted[k] = 0;
+      lane_sent[k] = 0;
+      lane_gap_serial[k] = -1;
+      lane_gap_left[k] = 0;
+      release_low[k] = 0;
+      vector_next[k] = 0;
+      outstanding[k] = 0;
+      bulk_count[k] = 0;
+      starved[k] = 0;
+      vector_count[k] = 0;
+      saturated_cycle[k] = -1;
+    end
+    for (int p = 0; p < WRITE_PORTS; p++) begin
+      port_posted[p] = 0;
+      port_next[p] = 0;
+    end
+    clear_handles();
+  endfunction
+
+  task automatic restart_independent(int base);
+    longint first;
+    longint start;
+    longint shift;
+    longint period;
+    longint skipped;
+    longint span;
+    bit matched;
+
+    // Start cycle, with the edges repeated over the measurement and its drain
+    first = standalone_start(base);
+    span = 12064 + 4 * window;
+    start = core_cycle + 16;
+    while (!edges_match(first, start, span) && start < core_cycle + 10016) start++;
+    matched = edges_match(first, start, span);
+    shift = core_edge(start) - core_edge(first);
+    cycle_offset = start - first;
+
+    // Lane phases
+    for (int k = 0; k < PORTS; k++) begin
+      period = longint'(lane_period[k]);
+      lane_start[k] += ((lane_phase(k, base, lane_period[k]) + shift - lane_start[k]) % period + period) % period;
+    end
+    restart_tables();
+    wait_until(core_edge(start));
+    @(negedge core_clk);
+
+    // Streams as the standalone run has them when its traffic starts. Every core_step draws five
+    // words for each write port, in reset too.
+    seed_streams(base);
+    skipped = first + core_steps - core_cycle;
+    for (int p = 0; p < WRITE_PORTS; p++) begin
+      for (longint i = 0; i < 5 * skipped; i++) void'(draw(8 + p));
+    end
+    if (!matched) $display("the core_clk edges of the standalone run cannot be repeated at this period");
+    $display("independent handles, seed %0d, from cycle %0d, %0d cycles after the standalone run", base, start, cycle_offset);
   endtask
 
   task automatic backpressure();
@@ -3221,6 +3335,8 @@ module ems_tb;
     last_old_low = 0;
     last_old_high = 0;
     core_cycle = 0;
+    core_steps = 0;
+    cycle_offset = 0;
     ring_cycle = 0;
     core_in_reset = 1'b0;
     core_fall_ps = 0;
@@ -3342,6 +3458,10 @@ module ems_tb;
   endfunction
 
   // Clock periods and phases
+  function automatic longint lane_phase(int k, int base, real lane_ps);
+    return 2000 + longint'(lane_ps * ((0.137 + 0.618 * (k + 1) + 0.0377 * base) - $floor(0.137 + 0.618 * (k + 1) + 0.0377 * base)));
+  endfunction
+
   function automatic void set_clocks(real period_ns);
     real lane_ps;
     core_period = period_ns * 1000.0;
@@ -3354,7 +3474,7 @@ module ems_tb;
     if (test_name == "race") lane_ps = 2.0 * core_period;
     for (int k = 0; k < PORTS; k++) begin
       lane_period[k] = lane_ps;
-      lane_start[k] = 2000 + longint'(lane_ps * ((0.137 + 0.618 * (k + 1) + 0.0377 * seed) - $floor(0.137 + 0.618 * (k + 1) + 0.0377 * seed)));
+      lane_start[k] = lane_phase(k, seed, lane_ps);
     end
     if (test_name == "race") begin
       // The even lanes have their rising edges on core_clk rising edges, so that a write can meet a
@@ -3376,6 +3496,7 @@ module ems_tb;
     initialise();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    independent_follows = $value$plusargs("independent_seed=%d", independent_seed);
     if (!$value$plusargs("window=%d", window)) window = 4000;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8333;
     seed_streams(seed);
@@ -3415,7 +3536,13 @@ module ems_tb;
 
     case (test_name)
       "workload": throughput("cycles_per_vector");
-      "random_handles": throughput("cycles_per_vector_random");
+      "random_handles": begin
+        throughput("cycles_per_vector_random");
+        if (independent_follows) begin
+          restart_independent(independent_seed);
+          throughput("cycles_per_vector_independent");
+        end
+      end
       "independent_handles": throughput("cycles_per_vector_independent");
       "backpressure": backpressure();
       "race", "ecc", "errors", "ring": begin

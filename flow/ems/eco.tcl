@@ -349,6 +349,14 @@ if {$mode eq "func"} {
     }
 }
 
+# Incremental global routing starts before the first change of the netlist, so that it routes
+# every net that the round makes. The clock round's delay buffers went in before it in ems_cfg_03,
+# and the output net of the one in front of clkbuf_4_11_0 was left without a guide and unrouted
+# after a clean detailed route.
+if {!$full_route} {
+    global_route -start_incremental
+}
+
 set moved {}
 set clock_delay_nets {}
 if {$mode eq "post_clock"} {
@@ -425,9 +433,6 @@ if {$mode eq "post_clock"} {
 
 # Repair. New and resized cells are the only ones that the legaliser may move. All but the
 # functional ECO route incrementally.
-if {!$full_route} {
-    global_route -start_incremental
-}
 if {$mode eq "func"} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20 -cap_margin 20

@@ -72,7 +72,7 @@ $(OUT)/bank_pipeline_sit_out_next.m: bank_pipeline.m | $(OUT)
 	$(call set_constants,CHECK_SIT_OUT_NOMINEE=true SIT_OUT_FROM_NEXT_BLOCKED=true)
 
 $(OUT)/bank_pipeline_short_buffer.m: bank_pipeline.m | $(OUT)
-	$(call set_constants,BUFFER_DEPTH=5 CHECK_DRAIN=false)
+	$(call set_constants,BUFFER_DEPTH=2 CHECK_DRAIN=false)
 
 $(OUT)/bank_pipeline_from_w0.m: bank_pipeline.m | $(OUT)
 	$(call set_constants,COMPARE_FROM_W0=true CHECK_DRAIN=false REDUCE=false)

@@ -5,8 +5,11 @@ const
   BANKS: 1;
   HANDLES: 2;
   QUEUE_DEPTH: 2;
-  CREDITS: 8;
-  BUFFER_DEPTH: 6;
+  -- The design has eight credits and six buffer entries. The need classes
+  -- count from the empty end of the buffer, so five and three check the same
+  -- rules, and the design's sizes run past the time limit.
+  CREDITS: 5;
+  BUFFER_DEPTH: 3;
   DRAIN_CYCLES: 13;
 
   -- Counterexample runs leave out the drain so that their traces show every edge

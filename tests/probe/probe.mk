@@ -12,12 +12,14 @@ PROBE_SOURCES := tests/probe/ems_probe.sv
 
 # Each run is test:seed
 # Random seeds 15 and 26 each lost one return slot with earlier return paths, and independent
-# seeds 10, 101 and 168 lost two to four, so they stay in the list.
+# seeds 10, 101 and 168 lost two to four, so they stay in the list. Independent seed 1321 loses one
+# slot with the present one, a listed miss.
 PROBE_RUNS := isolated:1 in_order:1 random:1 random:2 random:3 random:15 random:26 \
-	independent:10 independent:101 independent:168 hot_bank:1 hot_bank:2 backpressure:1 ring_reset:1
+	independent:10 independent:101 independent:168 independent:1321 hot_bank:1 hot_bank:2 backpressure:1 \
+	ring_reset:1
 
 # Seed sweeps of the independent run, each as variant:first:last
-PROBE_SWEEPS := plain:1:1000 shared:1:400 rated:1:100
+PROBE_SWEEPS := plain:1:2000 shared:1:400 rated:1:100
 PROBE_SWEEP_ARGS_plain :=
 PROBE_SWEEP_ARGS_shared := +shared
 PROBE_SWEEP_ARGS_rated := +shared +rated +ready_low_first +window=6000
