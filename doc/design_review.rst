@@ -261,8 +261,7 @@ assertion and run on the design.
        ``ems_allocation_01``).
      - ``workload``, ``random_handles`` (2.0000), probe bench (lost return
        slots), bank pipeline model (return credit, checked at five credits)
-     - open: the six-word buffer of D1 still loses a slot on one seed in
-       2,000 (pending ``probe_random_throughput``)
+     - closed with the six-word buffer of D1 (``ems_return_01``)
    * - S5
      - The ring master sends a read to this node and, in the next slots, a
        write to a packer map. The node, still busy with the read, has no
@@ -631,10 +630,10 @@ tracks left by the power straps. The route stage's first run will decide.
 Review of the return buffer change
 ----------------------------------
 
-Commit 1b51bb8 and the change after it gave each port's return buffer six
-words and eight credits, and a ring whose front takes a word older than the
-word there, by a five-bit number that the request queue gives each read (run
-record ``ems_return_01``). The change was reviewed from the requirements and
+Commits 1b51bb8, 75e11be and the change after them gave each port's return
+buffer six words and eight credits, and a ring whose front takes a word older
+than the word there, by a five-bit number that the request queue gives each
+read (run record ``ems_return_01``). The change was reviewed from the requirements and
 the plan only, with a small model of one port's credits and buffer. The first
 row is the case that led to the change.
 
@@ -657,14 +656,16 @@ row is the case that led to the change.
        2.0010 cycles per vector), 10 of 200 with handles shared between
        ports, and 1 of 40 at the rated lane clock.
      - serious
-     - Six words of return buffer and eight credits, with the word that the
-       next header vector waits for put at the front of the buffer. A deeper
-       request queue, an age class at the bank, and holding the credit for
-       the oldest read did not help in the probe.
+     - Six words of return buffer and eight credits, with a word older than
+       the buffer's front word put in front of it, which the word that the
+       next header vector waits for always is. A deeper request queue, an age
+       class at the bank, and holding the credit for the oldest read did not
+       help in the probe.
      - Bench ``random_handles`` (its independent measurement, seed 172);
        probe list and ``make probe-sweep``
-     - open: independent seed 1321 of 2,000 loses one slot (2.0003), pending
-       ``probe_random_throughput``
+     - closed: no seed loses a slot in the probe's sweeps (2,000
+       independent, 400 shared, 100 at the rated clock) or the bench
+       (``ems_return_01``)
    * - D2
      - A port with six words waiting, no writes and no bank contention. Each
        new read waits about 12 cycles in the buffer and reaches its second

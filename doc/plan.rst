@@ -74,9 +74,10 @@ Units
 
 The specification estimates 19,000 cells for the top and 20,000 for each
 partition. The table above was our first count. Synthesis has since settled
-the planned sizes at about 48,000 cells for the top and about 11,400 for a
-partition at a ``CONTEXT_DEPTH`` of 14, which places about 160,000 cells in
-all against the specification's 179,000.
+the planned sizes at about 56,000 cells for the top with its six-word return
+buffers and about 11,400 for a partition at a ``CONTEXT_DEPTH`` of 14. Placed,
+that is about 68,000 cells in the top and 12,800 in each partition once
+routed, about 170,000 in all against the specification's 179,000.
 
 The top holds more than its estimate because the crossbar carries whole words.
 Each of the eight return paths selects a 132-bit word from sixteen banks and
@@ -84,8 +85,9 @@ keeps six of them in its return buffer beside a 128-bit return register, so
 the return paths alone hold about 7,500 flops and the selection about 17,000
 gate inputs. The partition holds less than its estimate because its context
 buffer stops at 14 entries. Neither level is padded or cut to meet the
-estimates, and both stay within the synthesis size check of 1.5 times their
-ceilings (see Estimates and measured figures).
+estimates. The sign-off limits set a ceiling of 38,000 cells for the top and
+check synthesis at 1.5 times it (57,000), which the top meets with about
+1,200 cells to spare, and the partition stays far below its own.
 
 Handles and banks
 -----------------
@@ -236,9 +238,13 @@ buffer, loaded at the grant edge and the two after it, because a granted word
 leaves the bank output register for the return buffer exactly three edges
 after its grant, with no stall on the way. At most 14 reads of a port are
 outstanding, so a read is older than another exactly when the other's number
-is 1 to 15 ahead of its own. The comparison is made with the front word that
-stays after the cycle's pop. A full buffer takes a word only in a cycle that
-also pops, and the word then takes the entry being read. A full age order over
+is 1 to 15 ahead of its own. The comparison is made with the front word, from
+registers, and the buffer's control takes a word's arrival from the third
+number register rather than from the banks' output registers, so the clock
+gates of the buffer's entries see no long wire and little logic on their
+enables. A word for the front takes the entry being read when the front pops in
+that cycle, and the entry before the front otherwise. A full buffer takes a
+word only in a cycle that also pops. A full age order over
 the six entries did as well in the probe but cost about 1,500 cells more,
 which the synthesis size check could not take (run record ``ems_return_01``).
 
@@ -256,8 +262,7 @@ four pipes in turn. With every notice's handle drawn on its own, four reads of
 one port can fall on one bank, the port's request queue fills with them, and
 three words of backlog lost slots on about 6% of the probe's seeds. Six words,
 with the word that the next vector waits for put in front, are the present fix
-(run record ``ems_return_01``). One seed in 2,000 still loses a slot, a listed
-miss.
+(run record ``ems_return_01``).
 
 The bank output register holds a word for one cycle and the crossbar carries
 whole 128-bit words into the return buffers, so a bank can be read in
@@ -741,10 +746,11 @@ probe's random run lost one slot to round-robin in seed 26 (run
 seeds lost slots. The formula counts the buffer's backlog and the longest wait
 as if they were apart, though the words in the buffer are what covers that
 wait, so with six words it asks for 17 entries, beyond the specification's
-range, and the runs decide instead. At depth 14 with six words one seed of
-2,000 with independent handles loses a slot, none of 400 with handles shared
-between ports and none of 100 at the rated lane clock, and all 14 entries are
-in use in about a quarter of the port-cycles (run ``ems_return_01``).
+range, and the runs decide instead. At depth 14 with six words no seed loses a
+slot in the probe's sweeps (2,000 seeds with independent handles, 400 with
+handles shared between ports and 100 at the rated lane clock), and all 14
+entries are in use in about a quarter of the port-cycles (run
+``ems_return_01``).
 
 Partition area
 ~~~~~~~~~~~~~~
@@ -1037,8 +1043,9 @@ value names the run under ``runs/`` that made it.
      - Run
    * - ``ems`` cells
      - 25,000
-     - 47,244 at synthesis
-     - ``ems_allocation_01``
+     - 55,772 at synthesis, 67,888 placed (47,244 at synthesis with the
+       three-word return buffer)
+     - ``ems_rb_01`` (``ems_allocation_01``)
    * - ``ems_port`` cells
      - 20,000
      - 11,205 placed, at a depth of 14

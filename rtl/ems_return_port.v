@@ -55,12 +55,10 @@ module ems_return_port #(
     wire [131:0] source_word;
     wire         register_clk;
     wire [4:0]   arrival_sequence;
-    wire [BUFFER-1:0] front_after_pop;
     wire [BUFFER-1:0] front_before;
     wire [BUFFER-1:0] insert_select;
     wire [BUFFER-1:0] entry_select;
     wire [4:0]   lead;
-    wire         survivors;
     wire         front_push;
     wire [BUFFER-1:0] buffer_clk;
     wire [132*BUFFER-1:0] buffer_words;
@@ -81,7 +79,6 @@ module ems_return_port #(
         end
     end
 
-    assign arrival = |bank_select;
 
     // Sequence numbers in flight
     // A granted word reaches this port from the bank output register three
@@ -104,6 +101,10 @@ module ems_return_port #(
 
     assign arrival_sequence = sequence_read;
 
+    // Control takes the arrival from these registers rather than from the
+    // banks' far output registers, which only bring the word.
+    assign arrival = flight_valid[2];
+
     // Flow
     assign second_beat = rsp_valid & ~rsp_last;
     assign buffered = |buffer_full;
@@ -115,16 +116,16 @@ module ems_return_port #(
     // Place of a push
     // Header vectors leave in notice order, so the word that the port's next
     // vector waits for is older than every word in the buffer when it comes,
-    // and goes in front of what stays after this cycle's pop. At most
-    // CONTEXT_DEPTH reads of a port are outstanding, fewer than 16, so a read
-    // is older than another exactly when the other's number is 1 to 15 ahead
-    // of its own, modulo 32. A full buffer only takes a word in a cycle that
-    // also pops, and the word then takes the entry being read.
-    assign front_after_pop = {read_select[BUFFER-2:0], read_select[BUFFER-1]};
+    // and goes in front. At most CONTEXT_DEPTH reads of a port are
+    // outstanding, fewer than 16, so a read is older than another exactly when
+    // the other's number is 1 to 15 ahead of its own, modulo 32. A word for the
+    // front takes the entry being read when the front pops, and the entry
+    // before it otherwise, which is free because a full buffer only takes a
+    // word in a cycle that also pops. Either way the ring stays whole, even
+    // when the buffer is empty and the comparison reads a stale number.
     assign front_before = {read_select[0], read_select[BUFFER-1:1]};
-    assign survivors = |(buffer_full & ~({BUFFER{pop}} & read_select));
     assign lead = compare_sequence - arrival_sequence;
-    assign front_push = push & survivors & ~lead[4];
+    assign front_push = push & ~lead[4];
     assign insert_select = pop ? read_select : front_before;
     assign entry_select = front_push ? insert_select : write_select;
 
@@ -151,11 +152,11 @@ module ems_return_port #(
         end
     endgenerate
 
-    // Sequence number of the front word that stays
+    // Sequence number of the front word
     always @(*) begin
         compare_sequence = 5'd0;
         for (index = 0; index < BUFFER; index = index + 1) begin
-            compare_sequence = compare_sequence | ({5{(pop ? front_after_pop[index] : read_select[index])}} & entry_sequence[index]);
+            compare_sequence = compare_sequence | ({5{read_select[index]}} & entry_sequence[index]);
         end
     end
 
@@ -169,7 +170,7 @@ module ems_return_port #(
             if (front_push & ~pop) begin
                 read_select <= front_before;
             end else if (pop & ~front_push) begin
-                read_select <= front_after_pop;
+                read_select <= {read_select[BUFFER-2:0], read_select[BUFFER-1]};
             end
             if (push & ~front_push) begin
                 write_select <= {write_select[BUFFER-2:0], write_select[BUFFER-1]};
@@ -217,13 +218,13 @@ module ems_return_port #(
     // Checks
     // The port's credits, two more than the buffer's entries, never hold more
     // words than that in the buffer, because a credit comes back at most once
-    // in two cycles and takes four to return as a word. Every word arrives
-    // exactly three edges after its grant.
+    // in two cycles and takes four to return as a word. Every word comes from
+    // its bank exactly three edges after its grant.
     always @(posedge clk) begin
         if (rst_n) begin
             assert (!(push && !pop && (&buffer_full)));
             assert ((bank_select & (bank_select - 16'd1)) == 16'd0);
-            assert (arrival == flight_valid[2]);
+            assert (|bank_select == flight_valid[2]);
         end
     end
 

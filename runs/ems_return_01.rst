@@ -90,7 +90,8 @@ made. The synthesis size check allows 57,000.
      - 0 of 3,000
      - 2.0000
      - 57,294
-   * - 6 words, an older word goes in front (chosen)
+   * - 6 words, a word older than the front that stays after the pop goes
+       in front
      - 4
      - 1 of 2,000 (seed 1321)
      - 2.0003
@@ -100,6 +101,12 @@ made. The synthesis size check allows 57,000.
      - 1 of 2,000 (seed 1321)
      - 2.0003
      - 56,853
+   * - 6 words, a word older than the present front goes in front, arrival
+       from the grant's registers (chosen)
+     - 4
+     - 0 of 4,000
+     - 2.0000
+     - 55,688
 
 A deeper queue, the age class and in-order grants did not help, because the
 context buffer, not the choice of banks, then ran out. Buffer words in the
@@ -109,10 +116,19 @@ keeps a ring and puts a word in front only when its read is older than the
 front word's, which is always so for the word that the next header vector waits
 for.
 
+The first ring compared an arriving word with the front word that stays after
+the cycle's pop. Its clock-gate enables then came through about 15 gate levels
+(637 ps at placement with ideal clocks), and the clock tree stage of the layout
+began its repair at -333.3 ps on them, against -118.8 ps in ``ems_cfg_02``
+with the three-word buffer. The chosen form compares with the present front, a
+mux of registers, and takes the arrival from the grant's registers, so the
+enables no longer wait for the banks' output registers across the field. It
+also lost no slot on the seed that the first ring lost.
+
 Fix
 ---
 
-Commit 1b51bb8 and the commit that records this run: six return buffer words
+Commits 1b51bb8, 75e11be and the commit that records this run: six return buffer words
 and eight credits per port (urgent and critical still at one and no word
 left), a five-bit number for each read from the request queue, carried to the
 return port in three registers, and the ring with its front insertion. The
@@ -134,10 +150,10 @@ Probe, ``make probe`` and ``make probe-sweep`` on the committed RTL:
      - After
    * - list (14 runs, 15 after)
      - fails ``random`` 26 and ``independent`` 10, 101, 168
-     - fails ``independent`` 1321 only (2.0003, the listed miss)
+     - passes, with ``independent`` 1321 added
    * - independent, seeds 1 to 2,000
      - 12 of the first 200
-     - 1 (seed 1321)
+     - 0
    * - shared handles, seeds 1 to 400
      - 10 of the first 200
      - 0

@@ -11,9 +11,10 @@ PROBE_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v
 PROBE_SOURCES := tests/probe/ems_probe.sv
 
 # Each run is test:seed
-# Random seeds 15 and 26 each lost one return slot with earlier return paths, and independent
-# seeds 10, 101 and 168 lost two to four, so they stay in the list. Independent seed 1321 loses one
-# slot with the present one, a listed miss.
+# Random seeds 15 and 26 each lost one return slot with earlier return paths, independent seeds
+# 10, 101 and 168 lost two to four with the three-word return buffer, and independent seed 1321 lost
+# one with a six-word buffer that compared an arriving word with the front after the cycle's pop,
+# so they stay in the list.
 PROBE_RUNS := isolated:1 in_order:1 random:1 random:2 random:3 random:15 random:26 \
 	independent:10 independent:101 independent:168 independent:1321 hot_bank:1 hot_bank:2 backpressure:1 \
 	ring_reset:1
