@@ -87,7 +87,7 @@ gate inputs. The partition holds less than its estimate because its context
 buffer stops at 14 entries. Neither level is padded or cut to meet the
 estimates. The sign-off limits set a ceiling of 38,000 cells for the top and
 check synthesis at 1.5 times it (57,000), which the top meets with about
-1,200 cells to spare, and the partition stays far below its own.
+1,300 cells to spare, and the partition stays far below its own.
 
 Handles and banks
 -----------------
@@ -1043,7 +1043,7 @@ value names the run under ``runs/`` that made it.
      - Run
    * - ``ems`` cells
      - 25,000
-     - 55,772 at synthesis, 67,888 placed (47,244 at synthesis with the
+     - 55,688 at synthesis, 67,292 placed (47,244 at synthesis with the
        three-word return buffer)
      - ``ems_rb_01`` (``ems_allocation_01``)
    * - ``ems_port`` cells

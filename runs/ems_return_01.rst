@@ -128,7 +128,7 @@ also lost no slot on the seed that the first ring lost.
 Fix
 ---
 
-Commits 1b51bb8, 75e11be and the commit that records this run: six return buffer words
+Commits 1b51bb8, 75e11be and 82636f4: six return buffer words
 and eight credits per port (urgent and critical still at one and no word
 left), a five-bit number for each read from the request queue, carried to the
 return port in three registers, and the ring with its front insertion. The

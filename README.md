@@ -21,7 +21,7 @@ disables sends no header vector packed with the write's new map (commit
 5f4dab8). The top's return buffer holds six words instead of three, with
 eight return credits per port, and puts the word that a port's next header
 vector waits for at its front, so that random handles drawn on their own for
-every notice keep the throughput (commits 1b51bb8 and the one after it, run
+every notice keep the throughput (commits 1b51bb8, 75e11be and 82636f4, run
 record `ems_return_01`). The top is laid out again from synthesis with that
 change (`ems_rb_01`, below); every layout figure of the top in this README
 that names an earlier run comes from the RTL before it. The partition `ems_port` was laid out again with the mend (runs
@@ -93,15 +93,15 @@ No figure here comes from a clean checkout's `make signoff`.
 |---|---|---|---|
 | `core_clk` at SS, `ems_port` | slack >= 0 | +10.5 ps, routed and extracted, signed off (the final stage's own report +10.7 ps; as released +6.0 ps, `ems_port_release_01`, 4d5dbc4) | `ems_port_cfg_05`, 1d38c2c |
 | Hold at FF, `ems_port` | slack >= 0 | +5.7 ps, signed off (as released +6.1 ps) | `ems_port_cfg_05`, 1d38c2c |
-| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | with the six-word return buffer: 0.0 ps worst, hold +11.7 ps with ideal core clock, 67,888 cells with the port buffer band; before it, on the mended partition, 0.0 ps, +11.9 ps, 59,860 cells (route 10, as released: 0.0 ps, +11.7 ps, 59,564 cells) | `ems_rb_01`, 75e11be; `ems_cfg_01`, 1d38c2c |
+| `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | with the six-word return buffer: 0.0 ps worst, hold +11.7 ps with ideal core clock, 67,292 cells with the port buffer band; before it, on the mended partition, 0.0 ps, +11.9 ps, 59,860 cells (route 10, as released: 0.0 ps, +11.7 ps, 59,564 cells) | `ems_rb_01`, 82636f4; `ems_cfg_01`, 1d38c2c |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +14.6 ps SS, hold +21.0 ps SS and +1.2 ps FF (placement parasitics); on the mended partition **-24.8 ps at SS** on three scan inputs of `u_port7`, hold +18.1 ps SS and +2.9 ps FF | `ems_route_10`, f0f413f; `ems_cfg_02`, e5273df |
 | Global routing of `ems` | no overflow | **0** (23.89% of the tracks); the stage ends at setup -28.3 ps at SS and hold -3.7 ps at FF; the functional ECO's fresh global route of the repaired top: **0** (24.15%), and again after its second repair on that route: **0** (24.05%), setup -13.7 ps at SS, hold +3.7 ps at FF on its parasitics; on the mended partition: **0** (23.98%), the stage ends at -79.3 ps at SS; the functional ECO's first full global route 6 (24.35%), its second **0** (24.24%) with setup **-148.0 ps at SS** on header-vector outputs and hold -9.0 ps at FF on its parasitics; the incremental route that the second repair leaves, read from the gcell grid: **0**, setup +5.1 ps at SS, hold +8.0 ps at FF, no pin over the slew and capacitance limits | `ems_route_10`, f0f413f; `ems_eco_06`, 35bdcc7; `ems_cfg_02`, 7fd66d1; `ems_cfg_03`, 05ccb80 |
 | Detailed routing of `ems` | no violation | **0** after the router's ninth pass (`ems_route_10`); the functional ECO's full route with its second repair: **0** after the tenth pass (37,953 after the first, 66 min); the three ECO rounds on that route, each routing the nets it changed: **0** after six, six and seven passes; sign-off's routing, drc and lvs checks pass on it; on the mended partition: **0** after 19 passes (74 min), and the functional ECO's full route **0** after nine (74 min); from the incremental route, **0** after ten (81 min), and the three rounds **0** after seven passes each (42, 42 and 48 min) | `ems_route_10`, 4de3a34; `ems_eco_06`, `ems_signoff_07` (partial), 35bdcc7; `ems_cfg_02`, 7fd66d1; `ems_cfg_03`, 05ccb80 |
 | `core_clk` at SS and FF, `ems` routed and extracted | slack >= 0 | after ECO 06, extracted: **setup +9.9 ps at SS**, hold +5.2 ps at FF, +21.5 ps at SS; shift-mode hold +2.6 ps at FF; sign-off's slack check passes every item (run by `--only`); flat timing of the same views: **-6.4 ps at SS** from the input `hv_ready0` to the enable of `u_port0`'s output clock gate, which the top alone does not see; FF passes; on the mended partition, the functional ECO's detailed route before any round: **-209.0 ps at SS** on header-vector outputs, hold -12.8 ps at FF (`ems_cfg_02`); from the incremental route -42.9 ps at SS and hold -2.7 ps at FF, and after the rounds, in the final stage, **-12.8 ps at SS** (three endpoints of one crossbar select tree, TNS -20.6 ps), hold +3.5 ps at FF, shift-mode hold +0.2 ps at FF (`ems_cfg_03`); threshold-voltage swaps in place, tried on that database: +7.1 ps at SS, hold unchanged | `ems_eco_06`, `ems_signoff_07` (partial), 35bdcc7; `ems_cfg_02`, 7fd66d1; `ems_cfg_03`, 05ccb80 |
 | Electrical, `ems` | within Liberty and SDC limits | sign-off after ECO 06: **44 pins** over the 320 ps slew limit at SS (worst 436.8 ps), 32 at TT, 39 at FF (ECO 05: 124, worst 748.9 ps); on the mended partition, the final stage's report: **17 pins** (16 loads of one net laid again by the functional round's route, 359.3 ps; one scan input, 328.7 ps) | `ems_signoff_07` (partial), 35bdcc7; `ems_cfg_03`, 05ccb80 |
-| Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000, worst port, with handles in order, the lanes at 1651 ps, all four write ports at one write per cycle and `hv_ready` high, over a window of 4,000 vectors placed and ended as in *Rugao-EMS plan*, section Verification | bench `workload`, 75e11be |
+| Throughput, in-order handles | <= 2.0 cycles per vector | 2.0000, worst port, with handles in order, the lanes at 1651 ps, all four write ports at one write per cycle and `hv_ready` high, over a window of 4,000 vectors placed and ended as in *Rugao-EMS plan*, section Verification | bench `workload`, 82636f4 |
 | Throughput, random handles | <= 2.0 cycles per vector | 2.0000 on every run: ports taking their notices from the pipes in turn (bench seed 1, probe seeds 1 to 3, 15 and 26), each notice's handle drawn on its own from all written handles (bench seed 172, probe seeds 1 to 2,000), handles shared between ports (probe seeds 1 to 400), and the rated lane clock with `hv_ready` low until every credit is out (probe seeds 1 to 100). All with the lanes at 1651 ps unless rated, all four write ports writing in every cycle and `hv_ready` high, worst port over a window of 4,000 vectors (6,000 at the rated clock) placed and ended as in *Rugao-EMS plan*, section Verification. Before the six-word return buffer, 12 of probe seeds 1 to 200 lost slots with independent handles (worst 2.0010) | bench `random_handles`, probe and `make probe-sweep`, `ems_return_01` |
-| Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register, for a read with no word of its own port ahead of it in the return path (review finding D2) | probe `isolated`, 75e11be |
+| Read latency without contention | <= 8 cycles | 8 cycles to the partition response register, 7 to the return register, for a read with no word of its own port ahead of it in the return path (review finding D2) | probe `isolated`, 82636f4 |
 | Lane clock-to-data spread | <= 60 ps | 58.7 ps at SS, worst of eight lanes, flat on the routed top from its hand-off views (lane report) | `ems_signoff_07`, 35bdcc7 |
 | Capture slack at both `rx_clk` edges, 8 lanes | >= 0 | all eight lanes pass at SS and FF in the lane report: setup +83.9 ps worst (SS); the depth-based derate and what it leaves uncovered per lane are in the report | `ems_signoff_07`, 35bdcc7 |
 | `rx_clk` insertion | <= 350 ps | 221.9 ps at SS, worst lane, flat on the routed top | `ems_signoff_07`, 35bdcc7 |
@@ -110,7 +110,7 @@ No figure here comes from a clean checkout's `make signoff`.
 | Port registers from the mean | <= 35 ps (flat), 41.7 ps at each level (sign-off) | flat on the routed top: **35.5 ps early at SS** (`wi_context[64]` of write port 3; write port 2's block, 37.6 ps early before ECO 06's delay, is within 30 ps) and 25.3 ps at FF; sign-off's port skew 39.9 ps; on the mended partition, the final stage's clock report (not flat timing, which stopped on an open net): **37.2 ps early at SS** (`wi_context[85]` of write port 0), 19.3 ps at FF | `ems_signoff_07`, 35bdcc7; `ems_cfg_03`, 05ccb80 |
 | SLVT share | <= 35% per level | `ems_port` 0.3%, `ems` 2.3% after the ECO rounds | `ems_port_cfg_05`, `ems_eco_06` |
 | Static IR drop | <= 2.5% (1.5% top, 1.0% partition) | top at the 260 bump sites with the denser grid, signed off: 0.887% VDD, 1.054% VSS; partition (as released) 0.10% and 0.09%; sums 0.990% and 1.142%; the mended partition 0.086% and 0.096% | `ems_signoff_06`, 72aca6e; `ems_port_signoff_01`; `ems_port_cfg_05` |
-| Cells, `ems` | estimate 19,000, ceiling 38,000 (size check 1.5 x 38,000) | with the six-word return buffer 55,772 at synthesis, within the size check, and 67,888 placed; before it 48,084 at synthesis, 57,827 placed, 67,969 after the tree | `ems_rb_01`, 75e11be; `ems_place_12`, `ems_cts_02` tree 06 |
+| Cells, `ems` | estimate 19,000, ceiling 38,000 (size check 1.5 x 38,000) | with the six-word return buffer 55,688 at synthesis, within the size check, and 67,292 placed; before it 48,084 at synthesis, 57,827 placed, 67,969 after the tree | `ems_rb_01`, 82636f4; `ems_place_12`, `ems_cts_02` tree 06 |
 | Cells, `ems_port` | estimate 20,000 | 11,404 at synthesis, 12,842 routed, `CONTEXT_DEPTH` 14 (as released: 11,354 and 12,728) | `ems_port_cfg_05`, 1d38c2c |
 | Die area | <= 149,000 um2 top, <= 4,400 um2 partition | 147,783 um2 (384.642 x 384.210 um), 4,369.8 um2 (36.126 x 120.960 um, now fixed) | `ems_route_10`, `ems_port_cfg_05` |
 | Partition outline | 58% at start | 36.1 x 121.0 um, 57.2% of the core at start (cell area with scan flops), 59.8% placed, 66.1% routed | `ems_port_cfg_05` |
@@ -127,11 +127,11 @@ Closed:
   built.
 - RTL of both levels at full size, frozen at commit 724f9b4 with the
   `PORT_CFG` mend of commit 5f4dab8 and the return buffer change of commits
-  1b51bb8 and 75e11be, and a bench of twelve runs written from the
+  1b51bb8, 75e11be and 82636f4, and a bench of twelve runs written from the
   specification, all passing in about 40 s of CPU, with coverage and mutants
   in CI at both levels (figures from before the return buffer change: `ems`
   100% of lines and 99.4% of branches, 28 of 30 mutants caught; `ems_port`
-  100% and 98.5%, 29 of 30; on 75e11be sign-off's coverage and mutants groups
+  100% and 98.5%, 29 of 30; on 82636f4 sign-off's coverage and mutants groups
   pass on the top with the same three survivors).
   The five survivors change nothing at the ports, each for the reason given in
   `signoff/pending`.
@@ -195,7 +195,23 @@ Closed:
   placed database (`ems_signoff_06`, `ems_signoff_07`).
 
 Open:
-- The top on the mended partition: placed (`ems_cfg_01`), taken through
+- The top with the six-word return buffer, on the mended partition, laid out
+  again from synthesis in the project's build folder on commit 82636f4
+  (`ems_rb_01`): synthesis 55,688 cells, placement 0.0 ps at SS with ideal
+  clocks and 67,292 cells, the floorplan and scan check passing (40 chains,
+  15,258 scan flops, longest 2,163). After its clock tree, on placement parasitics: setup -0.4 ps at SS, hold
+  +8.8 ps at SS and **-2.2 ps at FF**, 81,801 cells, flat insertion 500.6 ps
+  at most and skew 93.9 ps at SS, and a port register **37.7 ps from the flat
+  mean at SS and 43.5 ps at FF** against 35, the stage's own report.
+  The detailed route, the ECO stages, the final stage and sign-off have not
+  been run on it, and it is the layout that the `PORT_CFG` mend and the
+  return buffer change both go into. The ECO stages carry settings measured
+  on `ems_cfg_03`'s clock tree (the clock round's two early subtrees by
+  name), which stop the clock round on a tree that lacks them. The ECO
+  rounds start incremental global routing before their first netlist change
+  from commit 75e11be on, the mend of `ems_cfg_03`'s open clock net; it has
+  not run yet.
+- The top on the mended partition before the return buffer change: placed (`ems_cfg_01`), taken through
   its clock tree and first detailed route (`ems_cfg_02`), and through the
   functional ECO, its detailed route, the three rounds and the final stage
   (`ems_cfg_03`); sign-off has not been run on it. Its final stage reads
