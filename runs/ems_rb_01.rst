@@ -65,6 +65,25 @@ the 35 ps allowed (a request queue register of port 7 at SS, an input
 register of write port 3 at FF, both after the mean). Those are for the ECO stages, whose clock round is set
 for ``ems_cfg_02``'s tree and must be measured again on this one.
 
+Global routing (stage started 02:23, same settings as ``ems_cfg_02``) ended
+with 1 overflow, on M6 in one gcell of the bank field, which the stage allows,
+at 26.56% of the tracks (``ems_cfg_02``: 0 at 23.98%) and 1,879,409 um of wire
+(1,681,663 um)::
+
+    M6             1792439        495768           27.66%             1 /  0 /  1
+    Total         10914074       2898391           26.56%             1 /  0 /  1
+
+On its parasitics, before the stage's repair, setup read -455.8 ps at SS and
+-201.7 ps at FF (TNS -177,567 ps at SS), hold -37.3 ps at SS and -43.6 ps at
+FF, against -167.7, +17.7, -4.0 and -6.3 ps in ``ems_cfg_02``. The paths were
+not read before this record was written; the setup miss at FF points to slew
+on heavily loaded nets, and the clock tree stage had already found 287 slew
+and 7 capacitance violations, the crossbar's nets now loading six buffer
+entries each where they loaded three. The stage's repair of slew and
+capacitance was still in its first pass over 86,349 nets after 20 minutes,
+and the stage was stopped there at 03:25 so that the work could land between
+runs; no global route database was written.
+
 Not run: the detailed route, the ECO stages, the final stage, the hand-off
 views, flat timing, the lane report, the scan shift simulation and sign-off of
 this layout.

@@ -83,3 +83,4 @@ ems_cfg_03,ems,eco,-12.8,-20.6,3.5,,0,10922.5,71844,05ccb80
 ems_cfg_03,ems,final,-12.8,-20.6,3.5,,,10922.5,71844,05ccb80
 ems_rb_01,ems,place,0.0,0.0,11.7,,,11887.3,67292,82636f4
 ems_rb_01,ems,cts,-0.4,-0.4,-2.2,,,12886.6,81801,82636f4
+ems_rb_01,ems,groute,-455.8,-177567.1,-43.6,1,,12886.6,81801,82636f4

@@ -202,7 +202,12 @@ Open:
   15,258 scan flops, longest 2,163). After its clock tree, on placement parasitics: setup -0.4 ps at SS, hold
   +8.8 ps at SS and **-2.2 ps at FF**, 81,801 cells, flat insertion 500.6 ps
   at most and skew 93.9 ps at SS, and a port register **37.7 ps from the flat
-  mean at SS and 43.5 ps at FF** against 35, the stage's own report.
+  mean at SS and 43.5 ps at FF** against 35, the stage's own report. Global
+  routing left 1 overflow (allowed 1) at 26.56% of the tracks, and on its
+  parasitics before the stage's repair setup read **-455.8 ps at SS** and
+  -201.7 ps at FF, hold -37.3 ps at SS and -43.6 ps at FF (`ems_cfg_02`:
+  -167.7 ps at SS before its repair); the stage was stopped during its repair,
+  so no global route database exists yet, and the paths have not been read.
   The detailed route, the ECO stages, the final stage and sign-off have not
   been run on it, and it is the layout that the `PORT_CFG` mend and the
   return buffer change both go into. The ECO stages carry settings measured
