@@ -98,6 +98,13 @@ if {$overflow > $overflow_allowed} {
 estimate_parasitics -global_routing
 write_metrics $reports/groute_metrics_before_repair.txt
 
+# Paths, endpoints and clock arrivals before repair, to tell detours from a shifted clock
+foreach corner {SS FF} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/groute_setup_before_repair_$corner.txt
+    report_checks -path_delay max -scenes $corner -group_path_count 400 -endpoint_path_count 1 -format end -digits 1 > $reports/groute_endpoints_before_repair_$corner.txt
+}
+write_clock_report $reports/groute_clock_before_repair.txt [top_port_registers]
+
 # Repair on global-route parasitics
 # The scan controls are freed for the electrical repair, as at placement.
 set setup_margin 10
