@@ -75,15 +75,139 @@ at 26.56% of the tracks (``ems_cfg_02``: 0 at 23.98%) and 1,879,409 um of wire
 
 On its parasitics, before the stage's repair, setup read -455.8 ps at SS and
 -201.7 ps at FF (TNS -177,567 ps at SS), hold -37.3 ps at SS and -43.6 ps at
-FF, against -167.7, +17.7, -4.0 and -6.3 ps in ``ems_cfg_02``. The paths were
-not read before this record was written; the setup miss at FF points to slew
-on heavily loaded nets, and the clock tree stage had already found 287 slew
-and 7 capacitance violations, the crossbar's nets now loading six buffer
-entries each where they loaded three. The stage's repair of slew and
-capacitance was still in its first pass over 86,349 nets after 20 minutes,
-and the stage was stopped there at 03:25 so that the work could land between
-runs; no global route database was written.
+FF, against -167.7, +17.7, -4.0 and -6.3 ps in ``ems_cfg_02``. That first
+run of the stage was stopped during its repair. The stage was run again from
+the same clock tree database on commit 13bf31d, which only adds reports of the
+paths, endpoints and clock arrivals before the repair; its global route
+repeated the first exactly.
+
+The stage's end
+---------------
+
+The repair fixed 464 slew violations with 724 buffers (70 minutes), then
+setup by its own figures from -340.4 to +6.6 ps, and inserted 1,024 hold
+buffers. The incremental global route of the repaired netlist then read::
+
+    setup_SS_ps -175.3
+    hold_SS_ps 8.7
+    setup_FF_ps 56.1
+    hold_FF_ps -10.4
+    tns_ps -2714.4
+    cells 83632
+
+and flat ``core_clk`` skew at SS of 119.9 ps (limit 100), 533.0 ps at most,
+on the global route's parasitics of the clock nets (93.9 ps on placement
+parasitics). The stage wrote ``groute.odb`` at 06:14 after 2 h 17 min. The
+detailed route was not started, since the stage ends far from timing.
+
+What the global route does
+--------------------------
+
+Each worst path before repair runs from a bank output register through the
+crossbar into a return buffer word, and loses its time on two or three nets
+whose global route is several times their Steiner length. The worst one::
+
+    9   90.7   69.9   50.1  674.4 ^ place36297/Y (BUFx6f_ASAP7_75t_L)
+    1    1.5   62.0  646.7 1321.1 ^ _61396_/Y (OA222x2_ASAP7_75t_L)
+
+``place36297`` at (153.1, 204.7) drives eight OR-tree gates of the crossbar
+at (107 to 113, 259 to 262) um and one scan input at (204.2, 211.4) um, about
+150 um of tree, but its route carries 90.7 fF, about 500 um of wire, on M2 and
+M3, and 646.7 ps of wire delay.
+
+The detours come from the router's congestion iterations, not from the
+placement. Global routes of the same clock tree database with fewer
+iterations, timed on their own parasitics before any repair (the stage's
+layer adjustments and settings, and ``-allow_congestion``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Congestion iterations
+     - Overflow left
+     - Wire (mm)
+     - Setup at SS (ps)
+     - TNS at SS (ps)
+   * - 0
+     - 8,235
+     - 1,754
+     - -36.0
+     -
+   * - 2
+     -
+     -
+     - -22.9
+     -
+   * - 5
+     - 1,125
+     - 1,798
+     - -46.9
+     - -1,696
+   * - 20 (the stage)
+     - 1
+     - 1,879
+     - -455.8
+     - -177,567
+
+The same first pass on ``ems_cfg_03``'s clock tree database (the three-word
+buffer) leaves 5,764 gcells over capacity. The new buffer's words went up the
+bank field: 930 of port 0's return path flops and 929 of port 1's stand above
+the field's lower edge (y 182 um), in the west column and the channel of
+banks 0 and 1, 80 to 150 um north of their partitions (cfg_03: 327 and 253),
+and the row gap holds 1,043 return path flops (511). The first pass's
+overflow grew most over the lower bank row (horizontal, 1,568 against 814),
+in the row gap (vertical, 1,851 against 1,066) and at the notch's inner
+corner (916 against 476).
+
+After five iterations, 1,013 of the 1,125 gcells still over capacity lie on
+seven nets, from the scan input buffers on the west edge to the ``scan_in``
+pins of partitions 1 to 4, which stand on the partition's west side at 60 to
+73 um: the nets run straight east through partitions 0 to 3, where no
+horizontal layer has a track. The other 112 are at the notch's inner corner
+(vertical, port 0's header vector coming up the 7 um between bank 13 and the
+notch) and over the lower bank row (horizontal M6, crossbar and clock nets).
+
+Trials that did not help, each one global route of the same clock tree
+database with 20 iterations, timed before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow left
+     - Setup at SS (ps)
+     - TNS at SS (ps)
+   * - ``-critical_nets_percentage 10``
+     - 1
+     - -514.3
+     - -242,380
+   * - the same and ``-resistance_aware``
+     - 1
+     - -519.4
+     - -125,137
+   * - ``-use_cugr``
+     -
+     - -3,206.1
+     - -2,608,726
+   * - the 48 cells on nets to a partition's side pins moved beside the pin
+     - 18
+     - -493.1
+     - -275,450
+
+Two placements held the return buffer words in the corridor over their own
+partition, all six words of a bit side by side in 66 rows 40 um wide, fixed
+through global placement and freed for legalization, in a trial copy of the
+placement script that is not in the tree: with the block at the top of
+the corridor (``ems_rb_02``) placement ended at -36.4 ps with 70,504 cells
+and the first global route pass left 7,848 gcells over capacity at 29.04% of
+the tracks (the placement of this run, timed the same way: 7,835 at 24.25%);
+with the block at the bottom (``ems_rb_03``) placement ended at -38.6 ps with
+70,341 cells. Neither lowers the congestion, and both add wire and lose
+placed timing, so neither is taken.
 
 Not run: the detailed route, the ECO stages, the final stage, the hand-off
 views, flat timing, the lane report, the scan shift simulation and sign-off of
-this layout.
+this layout. The next attempt is the congestion at its three places: the
+crossbar's OR trees in the bank channels and the row gap, port 0's header
+vector at the notch's inner corner, and the scan input nets across the
+partitions. Each is judged at the global route before any detailed route.

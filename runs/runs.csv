@@ -83,4 +83,6 @@ ems_cfg_03,ems,eco,-12.8,-20.6,3.5,,0,10922.5,71844,05ccb80
 ems_cfg_03,ems,final,-12.8,-20.6,3.5,,,10922.5,71844,05ccb80
 ems_rb_01,ems,place,0.0,0.0,11.7,,,11887.3,67292,82636f4
 ems_rb_01,ems,cts,-0.4,-0.4,-2.2,,,12886.6,81801,82636f4
-ems_rb_01,ems,groute,-455.8,-177567.1,-43.6,1,,12886.6,81801,82636f4
+ems_rb_01,ems,groute,-175.3,-2714.4,-10.4,1,,13161.8,83632,13bf31d
+ems_rb_02,ems,place,-36.4,-1675.3,11.8,,,12205.2,70504,13bf31d
+ems_rb_03,ems,place,-38.6,-1112.4,11.7,,,12182.4,70341,13bf31d
