@@ -86,8 +86,8 @@ source flow/ems/corners.tcl
 set_dont_use $placement_dont_use
 set_layers $top_routing_layer
 set_wire_rc -clock -layer M5
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
+# As in the global route stage
+set_global_routing_layer_adjustment M4-M7 0.0
 
 # Extracted parasitics, as the final stage and sign-off read them
 # Extraction drops the router's patches from the loaded database, and the router, run after it in

@@ -14,11 +14,13 @@ set_dont_use $placement_dont_use
 set_layers $top_routing_layer
 set_wire_rc -clock -layer M5
 
-# Over the banks M5 to M7 carry long straight buses with no pins beneath them, so the upper
-# layers keep back less capacity than the stock quarter. With 0.15 on all four, 13 overflow was
-# left after 20 congestion iterations, and with these none after ten.
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
+# Over the banks M5 to M7 carry long straight buses with no pins beneath them, so M4 to M7 keep
+# back no capacity. With 0.15 on M4 and M5 and 0.10 on M6 and M7, the top with the six-word return
+# buffer still had 1,125 gcells over after five congestion iterations and took all 20 to reach
+# one, routing crossbar nets round detours: setup read -455.8 ps at SS before repair, where the
+# first pass alone read -36.0 ps (run ems_rb_01). With none kept back, the same clock tree
+# database reached no overflow after 17 iterations, with 6% less wire and -33.6 ps.
+set_global_routing_layer_adjustment M4-M7 0.0
 
 # Pins on the routing tracks
 # The floorplan spreads the west and notch pins evenly, off the tracks of their layer, and
