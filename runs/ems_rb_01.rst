@@ -205,9 +205,59 @@ with the block at the bottom (``ems_rb_03``) placement ended at -38.6 ps with
 70,341 cells. Neither lowers the congestion, and both add wire and lose
 placed timing, so neither is taken.
 
-Not run: the detailed route, the ECO stages, the final stage, the hand-off
-views, flat timing, the lane report, the scan shift simulation and sign-off of
-this layout. The next attempt is the congestion at its three places: the
-crossbar's OR trees in the bank channels and the row gap, port 0's header
-vector at the notch's inner corner, and the scan input nets across the
-partitions. Each is judged at the global route before any detailed route.
+Global routing with no capacity kept back on M4 to M7
+-----------------------------------------------------
+
+The stage keeps back 0.15 of M4 and M5 and 0.10 of M6 and M7 for the
+detailed router, and the router warned at its end::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 0%
+
+Over the banks those layers carry straight buses with no pins beneath them.
+A global route of the same clock tree database with nothing kept back on M4
+to M7 (M2 and M3 keep their 0.25) reached no overflow after 17 iterations,
+with 1,772 mm of wire and -33.6 ps at SS before repair. Commit 5e55046 takes
+that into the stage and into the ECO's global routes, and the stage ran a
+third time from the clock tree database (``ems_rb_04``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kept back 0.15 / 0.10 (13bf31d)
+     - none on M4 to M7 (``ems_rb_04``, 5e55046)
+   * - Overflow, usage
+     - 1, 26.56%
+     - 0, 22.49%
+   * - Setup at SS before repair (ps), TNS
+     - -455.8, -177,567
+     - -32.0, -1,330
+   * - Hold at SS and FF before repair (ps)
+     - -37.3, -43.6
+     - -7.5, -20.1
+   * - Slew violations repaired, buffers
+     - 464, 724
+     - 102, 103
+   * - Setup at SS at the stage's end (ps), TNS
+     - -175.3, -2,714
+     - **+4.9**, 0
+   * - Hold at SS and FF at the stage's end (ps)
+     - +8.7, -10.4
+     - +11.9, +1.3
+   * - Cells
+     - 83,632
+     - 83,014
+   * - Stage time
+     - 2 h 17 min
+     - 1 h 26 min
+
+On the global route's parasitics the clock reads a flat skew of 108.9 ps at
+SS (limit 100; 82.9 ps at FF), 515.4 ps at most, and port registers 42.9 ps
+at SS and 48.0 ps at FF from the flat mean against 35. Those are for the
+ECO's clock round, measured on the extracted route.
+
+The detailed route started from this database at 08:53.
+
+Not run when this record was written: the ECO stages, the final stage, the
+hand-off views, flat timing, the lane report, the scan shift simulation and
+sign-off of this layout. The detailed route had not ended.

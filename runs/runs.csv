@@ -86,3 +86,4 @@ ems_rb_01,ems,cts,-0.4,-0.4,-2.2,,,12886.6,81801,82636f4
 ems_rb_01,ems,groute,-175.3,-2714.4,-10.4,1,,13161.8,83632,13bf31d
 ems_rb_02,ems,place,-36.4,-1675.3,11.8,,,12205.2,70504,13bf31d
 ems_rb_03,ems,place,-38.6,-1112.4,11.7,,,12182.4,70341,13bf31d
+ems_rb_04,ems,groute,4.9,0.0,1.3,0,,12996.3,83014,5e55046

@@ -95,7 +95,7 @@ No figure here comes from a clean checkout's `make signoff`.
 | Hold at FF, `ems_port` | slack >= 0 | +5.7 ps, signed off (as released +6.1 ps) | `ems_port_cfg_05`, 1d38c2c |
 | `core_clk` at SS, `ems` placed, all endpoints | slack >= 0 (placement goal: -42 ps, 5% of the period) | with the six-word return buffer: 0.0 ps worst, hold +11.7 ps with ideal core clock, 67,292 cells with the port buffer band; before it, on the mended partition, 0.0 ps, +11.9 ps, 59,860 cells (route 10, as released: 0.0 ps, +11.7 ps, 59,564 cells) | `ems_rb_01`, 82636f4; `ems_cfg_01`, 1d38c2c |
 | `core_clk` at SS and FF, `ems` after its clock tree | slack >= 0 | setup +14.6 ps SS, hold +21.0 ps SS and +1.2 ps FF (placement parasitics); on the mended partition **-24.8 ps at SS** on three scan inputs of `u_port7`, hold +18.1 ps SS and +2.9 ps FF | `ems_route_10`, f0f413f; `ems_cfg_02`, e5273df |
-| Global routing of `ems` | no overflow | **0** (23.89% of the tracks); the stage ends at setup -28.3 ps at SS and hold -3.7 ps at FF; the functional ECO's fresh global route of the repaired top: **0** (24.15%), and again after its second repair on that route: **0** (24.05%), setup -13.7 ps at SS, hold +3.7 ps at FF on its parasitics; on the mended partition: **0** (23.98%), the stage ends at -79.3 ps at SS; the functional ECO's first full global route 6 (24.35%), its second **0** (24.24%) with setup **-148.0 ps at SS** on header-vector outputs and hold -9.0 ps at FF on its parasitics; the incremental route that the second repair leaves, read from the gcell grid: **0**, setup +5.1 ps at SS, hold +8.0 ps at FF, no pin over the slew and capacitance limits; with the six-word return buffer: **1** (26.56%, which the stage allows), setup -455.8 ps at SS before the stage's repair and **-175.3 ps at SS** at its end, hold -10.4 ps at FF | `ems_route_10`, f0f413f; `ems_eco_06`, 35bdcc7; `ems_cfg_02`, 7fd66d1; `ems_cfg_03`, 05ccb80; `ems_rb_01`, 13bf31d |
+| Global routing of `ems` | no overflow | **0** (23.89% of the tracks); the stage ends at setup -28.3 ps at SS and hold -3.7 ps at FF; the functional ECO's fresh global route of the repaired top: **0** (24.15%), and again after its second repair on that route: **0** (24.05%), setup -13.7 ps at SS, hold +3.7 ps at FF on its parasitics; on the mended partition: **0** (23.98%), the stage ends at -79.3 ps at SS; the functional ECO's first full global route 6 (24.35%), its second **0** (24.24%) with setup **-148.0 ps at SS** on header-vector outputs and hold -9.0 ps at FF on its parasitics; the incremental route that the second repair leaves, read from the gcell grid: **0**, setup +5.1 ps at SS, hold +8.0 ps at FF, no pin over the slew and capacitance limits; with the six-word return buffer and 0.15 and 0.10 of M4 to M7 kept back: 1 (26.56%), setup -455.8 ps at SS before the stage's repair and -175.3 ps at its end; with none kept back: **0** (22.49%), -32.0 ps before repair and **+4.9 ps at SS** at the stage's end, hold +1.3 ps at FF | `ems_route_10`, f0f413f; `ems_eco_06`, 35bdcc7; `ems_cfg_02`, 7fd66d1; `ems_cfg_03`, 05ccb80; `ems_rb_01`, 13bf31d; `ems_rb_04`, 5e55046 |
 | Detailed routing of `ems` | no violation | **0** after the router's ninth pass (`ems_route_10`); the functional ECO's full route with its second repair: **0** after the tenth pass (37,953 after the first, 66 min); the three ECO rounds on that route, each routing the nets it changed: **0** after six, six and seven passes; sign-off's routing, drc and lvs checks pass on it; on the mended partition: **0** after 19 passes (74 min), and the functional ECO's full route **0** after nine (74 min); from the incremental route, **0** after ten (81 min), and the three rounds **0** after seven passes each (42, 42 and 48 min) | `ems_route_10`, 4de3a34; `ems_eco_06`, `ems_signoff_07` (partial), 35bdcc7; `ems_cfg_02`, 7fd66d1; `ems_cfg_03`, 05ccb80 |
 | `core_clk` at SS and FF, `ems` routed and extracted | slack >= 0 | after ECO 06, extracted: **setup +9.9 ps at SS**, hold +5.2 ps at FF, +21.5 ps at SS; shift-mode hold +2.6 ps at FF; sign-off's slack check passes every item (run by `--only`); flat timing of the same views: **-6.4 ps at SS** from the input `hv_ready0` to the enable of `u_port0`'s output clock gate, which the top alone does not see; FF passes; on the mended partition, the functional ECO's detailed route before any round: **-209.0 ps at SS** on header-vector outputs, hold -12.8 ps at FF (`ems_cfg_02`); from the incremental route -42.9 ps at SS and hold -2.7 ps at FF, and after the rounds, in the final stage, **-12.8 ps at SS** (three endpoints of one crossbar select tree, TNS -20.6 ps), hold +3.5 ps at FF, shift-mode hold +0.2 ps at FF (`ems_cfg_03`); threshold-voltage swaps in place, tried on that database: +7.1 ps at SS, hold unchanged | `ems_eco_06`, `ems_signoff_07` (partial), 35bdcc7; `ems_cfg_02`, 7fd66d1; `ems_cfg_03`, 05ccb80 |
 | Electrical, `ems` | within Liberty and SDC limits | sign-off after ECO 06: **44 pins** over the 320 ps slew limit at SS (worst 436.8 ps), 32 at TT, 39 at FF (ECO 05: 124, worst 748.9 ps); on the mended partition, the final stage's report: **17 pins** (16 loads of one net laid again by the functional round's route, 359.3 ps; one scan input, 328.7 ps) | `ems_signoff_07` (partial), 35bdcc7; `ems_cfg_03`, 05ccb80 |
@@ -205,21 +205,18 @@ Open:
   mean at SS and 43.5 ps at FF** against 35, the stage's own report. Global
   routing left 1 overflow (allowed 1) at 26.56% of the tracks, and on its
   parasitics before the stage's repair setup read **-455.8 ps at SS** and
-  -201.7 ps at FF (`ems_cfg_02`: -167.7 ps at SS before its repair). The
-  stage ends, after its repair and the incremental route, at **-175.3 ps at
-  SS**, hold -10.4 ps at FF, 83,632 cells, and flat skew 119.9 ps at SS on the
-  global route's clock parasitics (commit 13bf31d, which only adds reports).
-  The loss is the router's: the first pass leaves 8,235 gcells over capacity
-  (5,764 with the three-word buffer), and its 20 congestion iterations take
-  crossbar nets round detours several times their Steiner length (-36.0 ps
-  at SS with none, -46.9 ps with five). The congestion lies in the bank
-  channels and the row gap, where two ports' return buffers went up the bank
-  field, at the notch's inner corner, and on seven scan input nets that cross
-  partitions 0 to 3. Timing-driven and resistance-aware global routing,
-  CUGR, moving the scan nets' buffers beside their pins, and return buffers
-  held in the corridor did not help (record `ems_rb_01`).
-  The detailed route, the ECO stages, the final stage and sign-off have not
-  been run on it, and it is the layout that the `PORT_CFG` mend and the
+  -201.7 ps at FF (`ems_cfg_02`: -167.7 ps at SS before its repair), and
+  -175.3 ps at SS at the stage's end: the router's 20 congestion iterations
+  took crossbar nets round detours several times their Steiner length. With
+  no capacity kept back on M4 to M7 (commit 5e55046, `ems_rb_04`) the global
+  route has **no overflow** at 22.49%, reads -32.0 ps at SS before repair,
+  and the stage ends at **setup +4.9 ps at SS**, hold +11.9 ps at SS and
+  +1.3 ps at FF, 83,014 cells; on its parasitics the flat clock skew is
+  108.9 ps at SS against 100 and a port register 42.9 ps (SS) and 48.0 ps
+  (FF) from the flat mean against 35. The trials on the way are in the record
+  `ems_rb_01`.
+  No detailed route of it has ended yet, and the ECO stages, the final stage
+  and sign-off have not been run on it. It is the layout that the `PORT_CFG` mend and the
   return buffer change both go into. The ECO stages carry settings measured
   on `ems_cfg_03`'s clock tree (the clock round's two early subtrees by
   name), which stop the clock round on a tree that lacks them. The ECO
